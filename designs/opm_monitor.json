@@ -1,0 +1,70 @@
+{
+  "top": "opm_monitor",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/histogram_ram.sv",
+    "rtl/bin_lane.sv",
+    "rtl/lms_adapt.sv",
+    "rtl/bank_crossbar.sv",
+    "rtl/bank_update.sv",
+    "rtl/seq_divider.sv",
+    "rtl/estimator.sv",
+    "rtl/dump_control.sv",
+    "rtl/monitor_regs.sv",
+    "rtl/opm_monitor.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "opm_tb",
+    "files": [
+      "rtl/reset_pipeline.sv",
+      "rtl/tap_spine.sv",
+      "rtl/apb_bridge.sv",
+      "rtl/top_regs.sv",
+      "rtl/window_timebase.sv",
+      "rtl/alarm_aggregate.sv",
+      "rtl/result_stream.sv",
+      "rtl/opm_top.sv",
+      "tb/opm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_monitor_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/opm_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/opm_monitor/config.mk",
+    "sdc": [
+      "constraints/opm_monitor.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
