@@ -52,8 +52,9 @@ Core reset alone
 * All core logic resets: the tap pipeline, the window timebase, the result
   stream, every register of the core register map, the LMS state and the
   histograms (by a clear pass, below).
-* The tap is ignored from the third core edge after the pin falls until
-  the window timebase starts a new window.
+* The tap is ignored from the third core edge after the pin falls. After
+  the release it adapts the LMS state again from timestamp 16 on (see
+  Timestamps), and counts again in the next window.
 * ``result_valid`` is 0 from the third core edge after the pin falls. A
   result stream cut by the reset is lost, and the next stream begins with
   a header.
@@ -142,7 +143,11 @@ Window starts:
   ``WIN_CONTROL.continuous`` = 1, a new window is requested again as soon as
   each window's result stream has ended, until the bit is cleared.
 * A requested window starts in the first cycle in which every instance is
-  idle and the result stream has ended. After a start the timebase waits
+  idle and the result stream has ended, which is when its summary word has
+  been taken at the pins. In continuous mode the next window is requested
+  at that moment, and ``WIN_STATUS.busy`` is 1 from a window's start until
+  then. Clearing ``continuous`` does not cancel a start that is already
+  pending. After a start the timebase waits
   until it has seen every instance leave idle before it tests for idle
   again, since the idle flags return through pipeline stages.
 * A start requested while a window, its estimation or its dump is running
@@ -577,8 +582,12 @@ the alarm bits through a synchronizer, so it rises and falls up to three
      - 0
      - [23:0] E
 
-The drop, offered and word counters clear when a window starts. Result
-registers are written at the end of estimation and hold until the next.
+The drop, offered and word counters clear when a window starts. The
+result registers are written during estimation, each as its value is
+computed, and hold from the end of estimation until the next one starts.
+``STATUS`` reads 0x10 (clearing) during the clear pass after reset, and
+bit 2 (estimating) also covers the few cycles in which in-flight updates
+drain after the window.
 
 Requests that meet
 ------------------
