@@ -1,0 +1,96 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+MONITOR := $(BUILD)/opm_monitor
+MONITOR_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/opm_monitor.json"))["files"]))')
+STAMP := scripts/stamp.sh
+$(shell mkdir -p $(MONITOR)/stamps)
+
+include tools/tools.mk
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
+.PHONY: ci monitor-synth monitor-eqcheck monitor-floorplan monitor-place monitor-views monitor-early \
+  check-floorplan check-floorplan-bad FORCE
+
+CI_TARGETS += monitor-place check-floorplan check-floorplan-bad
+ci: $(CI_TARGETS)
+
+# Each stage reruns when the content of its inputs or its command changes: the stamp
+# beside it is rewritten only then.
+
+# MONITOR SYNTHESIS
+monitor-synth: $(MONITOR)/synth/opm_monitor.v
+
+$(MONITOR)/stamps/synth: $(MONITOR_RTL) tools/synth_monitor.tcl constraints/opm_monitor.sdc \
+  scripts/count_cells.py FORCE
+	$(file >$@.command,$(MONITOR_SYNTH))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(MONITOR)/synth/opm_monitor.v: $(MONITOR)/stamps/synth
+	$(MONITOR_SYNTH)
+
+# MONITOR EQUIVALENCE
+monitor-eqcheck: $(MONITOR)/eqcheck.pass
+
+$(MONITOR)/stamps/eqcheck: $(MONITOR)/synth/opm_monitor.v tools/eqcheck_monitor.yaml FORCE
+	$(file >$@.command,$(MONITOR_EQUIV))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(MONITOR)/eqcheck.pass: $(MONITOR)/stamps/eqcheck
+	$(MONITOR_EQUIV)
+	touch $@
+
+# MONITOR FLOORPLAN
+MONITOR_FLOW_INPUTS := flow/opm_monitor/config.mk constraints/opm_monitor.sdc \
+  flow/opm_monitor/check_macros.tcl flow/opm_monitor/check_supply.tcl flow/opm_monitor/write_def.tcl
+
+monitor-floorplan: $(MONITOR)/floorplan/opm_monitor.odb
+
+$(MONITOR)/stamps/floorplan: $(MONITOR)/synth/opm_monitor.v $(MONITOR_FLOW_INPUTS) \
+  flow/opm_monitor/floorplan.tcl flow/opm_monitor/scan_swap.tcl flow/opm_monitor/pdn.tcl FORCE
+	$(file >$@.command,$(MONITOR_FLOORPLAN))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(MONITOR)/floorplan/opm_monitor.odb: $(MONITOR)/stamps/floorplan
+	$(MONITOR_FLOORPLAN)
+
+# MONITOR PLACEMENT
+monitor-place: $(MONITOR)/place/opm_monitor.def
+
+$(MONITOR)/stamps/place: $(MONITOR)/floorplan/opm_monitor.odb $(MONITOR_FLOW_INPUTS) \
+  flow/opm_monitor/scan_stitch.tcl flow/opm_monitor/release_channels.tcl flow/opm_monitor/check_constraints.tcl flow/opm_monitor/report_timing.tcl FORCE
+	$(file >$@.command,$(MONITOR_PLACE))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(MONITOR)/place/opm_monitor.def: $(MONITOR)/stamps/place
+	$(MONITOR_PLACE)
+
+# MONITOR VIEWS
+monitor-views: $(MONITOR)/views/opm_monitor.lef
+
+$(MONITOR)/stamps/views: $(MONITOR)/place/opm_monitor.def constraints/opm_monitor.sdc \
+  flow/opm_monitor/write_views.tcl FORCE
+	$(file >$@.command,$(MONITOR_VIEWS))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(MONITOR)/views/opm_monitor.lef: $(MONITOR)/stamps/views
+	$(MONITOR_VIEWS)
+
+# MONITOR CHECKS
+monitor-early: $(MONITOR)/place/opm_monitor.def
+	$(MONITOR_EARLY)
+
+check-floorplan: $(MONITOR)/place/opm_monitor.def
+	python3 scripts/check_floorplan.py --def $< --config flow/opm_monitor/config.mk --lef $(MONITOR_LEFS)
+
+# The check must fail on the bad case, and name each fault planted in it.
+BAD_FLOORPLAN := tests/cases/floorplan_bad
+check-floorplan-bad:
+	mkdir -p $(BUILD)
+	! python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/opm_monitor.def \
+	  --config $(BAD_FLOORPLAN)/config.mk --lef $(MONITOR_LEFS) > $(BUILD)/check_floorplan_bad.log
+	while read -r fault; do grep -qF "$$fault" $(BUILD)/check_floorplan_bad.log; done < $(BAD_FLOORPLAN)/expected.txt
+
+FORCE:
