@@ -1,0 +1,81 @@
+MONITOR_CONFIG := $(abspath flow/opm_monitor/config.mk)
+MONITOR_RESULTS = $(MONITOR)/orfs/results/asap7/opm_monitor/base
+MONITOR_REPORTS = $(MONITOR)/orfs/reports/asap7/opm_monitor/base
+MONITOR_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# The corners' libraries as the flow reads them, the macro last.
+MONITOR_CORNER_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(MONITOR_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(MONITOR_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+MONITOR_LEFS = $(MONITOR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(MONITOR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(MONITOR_PLATFORM)/lef/fakeregfile_128x64.lef
+MONITOR_SLOW_LIBS = $(call MONITOR_CORNER_LIBS,SS)
+MONITOR_FAST_LIBS = $(call MONITOR_CORNER_LIBS,FF)
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin.
+MONITOR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+MONITOR_ORFS = $(ORFS) DESIGN_CONFIG=$(MONITOR_CONFIG) WORK_HOME=$(abspath $(MONITOR)/orfs) \
+  DONT_USE_CELLS='$(MONITOR_DONT_USE)'
+
+# SYNTHESIS
+define MONITOR_SYNTH
+mkdir -p $(MONITOR)/synth
+THREADS=$(THREADS) $(SYNTH) --run-record $(MONITOR)/synth/run.json tools/synth_monitor.tcl \
+  $(MONITOR)/synth constraints/opm_monitor.sdc $(MONITOR_RTL) 2>&1 | tee $(MONITOR)/synth/synth.log
+python3 scripts/count_cells.py $(MONITOR)/synth/opm_monitor.v | tee $(MONITOR)/synth/units.rpt
+endef
+
+# EQUIVALENCE
+# The checker wants its inputs one folder below a real working folder, not through a link.
+MONITOR_EQUIV_DIR = $(realpath $(BUILD))/opm_monitor/eqcheck
+MONITOR_EQUIV_LIBS = $(MONITOR_SLOW_LIBS)
+MONITOR_EQUIV_LIST = $(shell printf '%s, ' $(MONITOR_EQUIV_LIBS) | sed 's/, $$//')
+define MONITOR_EQUIV
+rm -rf $(MONITOR_EQUIV_DIR)
+mkdir -p $(MONITOR_EQUIV_DIR)/in
+cp -r $(MONITOR)/synth/opm_monitor.v $(MONITOR)/synth/stages $(MONITOR_EQUIV_DIR)/in/
+$(SYNTH) ref --top opm_monitor $(addprefix --lib ,$(MONITOR_EQUIV_LIBS)) -o $(MONITOR_EQUIV_DIR)/in/ref.v \
+  --findings $(MONITOR_EQUIV_DIR)/in/findings.txt $(MONITOR_RTL)
+sed -e 's|@LIBS@|$(MONITOR_EQUIV_LIST)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_monitor.yaml > $(MONITOR_EQUIV_DIR)/job.yaml
+cd $(MONITOR_EQUIV_DIR) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.log
+endef
+
+# FLOORPLAN AND PLACEMENT
+# Synthesis gives the netlist, so the flow starts at loading it.
+define MONITOR_FLOORPLAN
+rm -rf $(MONITOR)/orfs $(MONITOR)/floorplan
+mkdir -p $(MONITOR_RESULTS) $(MONITOR)/floorplan
+cp $(MONITOR)/synth/opm_monitor.v $(MONITOR_RESULTS)/1_2_yosys.v
+cp constraints/opm_monitor.sdc $(MONITOR_RESULTS)/1_2_yosys.sdc
+$(MONITOR_ORFS) do-1_synth do-floorplan
+cp $(MONITOR_RESULTS)/2_floorplan.odb $(MONITOR)/floorplan/opm_monitor.odb
+DB=$(MONITOR)/floorplan/opm_monitor.odb DEF=$(MONITOR)/floorplan/opm_monitor.def $(PNR) -exit flow/opm_monitor/write_def.tcl
+endef
+
+define MONITOR_PLACE
+rm -rf $(MONITOR)/place
+mkdir -p $(MONITOR)/place
+$(MONITOR_ORFS) do-place
+cp $(MONITOR_RESULTS)/3_place.odb $(MONITOR)/place/opm_monitor.odb
+cp $(MONITOR_REPORTS)/scan_chains.txt $(MONITOR)/place/
+DB=$(MONITOR)/place/opm_monitor.odb DEF=$(MONITOR)/place/opm_monitor.def $(PNR) -exit flow/opm_monitor/write_def.tcl
+DB=$(MONITOR)/place/opm_monitor.odb LIBS='$(MONITOR_SLOW_LIBS)' SDC=constraints/opm_monitor.sdc \
+  $(PNR) -exit flow/opm_monitor/report_timing.tcl 2>&1 | tee $(MONITOR)/place/timing.log
+endef
+
+# VIEWS FOR THE TOP
+# One session a corner, from the SDC without its driving cells.
+define MONITOR_VIEWS
+rm -rf $(MONITOR)/views
+mkdir -p $(MONITOR)/views
+grep -v set_driving_cell constraints/opm_monitor.sdc > $(MONITOR)/views/opm_monitor_views.sdc
+DB=$(MONITOR)/place/opm_monitor.odb LIBS='$(MONITOR_SLOW_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=slow \
+  VIEWS=$(MONITOR)/views $(PNR) -exit flow/opm_monitor/write_views.tcl 2>&1 | tee $(MONITOR)/views/slow.log
+DB=$(MONITOR)/place/opm_monitor.odb LIBS='$(MONITOR_FAST_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=fast \
+  VIEWS=$(MONITOR)/views $(PNR) -exit flow/opm_monitor/write_views.tcl 2>&1 | tee $(MONITOR)/views/fast.log
+endef
+
+# EARLY SIGN-OFF
+MONITOR_EARLY = $(SIGNOFF) run signoff/opm_monitor.toml --early $(MONITOR)/place/opm_monitor.def --out $(BUILD)/signoff/monitor_early

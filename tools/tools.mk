@@ -1,0 +1,11 @@
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+SIGNOFF := signoff
+THREADS := 4
+
+# The stock flow runs on the router's own binary; only its do- targets are used, so that
+# our stamps and not file dates decide what runs again.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(THREADS)
