@@ -90,6 +90,7 @@ module dump_control (
   logic        stage_valid [3];
   logic        stage_result [3];
   logic        stage_last [3];
+  logic [32*64-1:0] result_padded;
   logic [4:0]  stage_select [3];       // result word, or bank in the low bits
 
   assign issue_result = issue_index < 11'(RESULT_WORDS);
@@ -162,11 +163,14 @@ module dump_control (
     end
   end
 
+  // Selects past word 17 never occur; the padding gives them a defined value.
+  assign result_padded = {{(14*64){1'b0}}, result_words};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       dump_data <= 64'd0;
     end else if (stage_result[2]) begin
-      dump_data <= result_words[64*stage_select[2] +: 64];
+      dump_data <= result_padded[64*stage_select[2] +: 64];
     end else begin
       dump_data <= maint_read_data[64*stage_select[2][2:0] +: 64];
     end
