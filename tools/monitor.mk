@@ -13,6 +13,7 @@ MONITOR_LEFS = $(MONITOR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(MONITOR_PLATFORM)/lef/fakeregfile_128x64.lef
 MONITOR_SLOW_LIBS = $(call MONITOR_CORNER_LIBS,SS)
 MONITOR_FAST_LIBS = $(call MONITOR_CORNER_LIBS,FF)
+MONITOR_TYPICAL_LIBS = $(call MONITOR_CORNER_LIBS,TT)
 
 # The platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin.
 MONITOR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -75,6 +76,8 @@ DB=$(MONITOR)/place/opm_monitor.odb LIBS='$(MONITOR_SLOW_LIBS)' SDC=$(MONITOR)/v
   VIEWS=$(MONITOR)/views $(PNR) -exit flow/opm_monitor/write_views.tcl 2>&1 | tee $(MONITOR)/views/slow.log
 DB=$(MONITOR)/place/opm_monitor.odb LIBS='$(MONITOR_FAST_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=fast \
   VIEWS=$(MONITOR)/views $(PNR) -exit flow/opm_monitor/write_views.tcl 2>&1 | tee $(MONITOR)/views/fast.log
+DB=$(MONITOR)/place/opm_monitor.odb LIBS='$(MONITOR_TYPICAL_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=typical \
+  VIEWS=$(MONITOR)/views $(PNR) -exit flow/opm_monitor/write_views.tcl 2>&1 | tee $(MONITOR)/views/typical.log
 endef
 
 # EARLY SIGN-OFF

@@ -1,0 +1,99 @@
+# TOP LEVEL
+# The partitions enter as hardened blocks, from the views of the placed partition.
+TOP := $(BUILD)/opm_top
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/opm_top.json"))["files"]))')
+PARTITION_VIEWS ?= $(MONITOR)/views
+TOP_VIEWS := $(addprefix $(PARTITION_VIEWS)/,opm_monitor.lef opm_monitor_slow.lib opm_monitor_fast.lib)
+TOP_CPUS ?= 4-7
+TOP_PIN := taskset -c $(TOP_CPUS)
+
+TOP_CONFIG := $(abspath flow/opm_top/config.mk)
+TOP_RESULTS = $(TOP)/orfs/results/asap7/opm_top/base
+TOP_ORFS = $(TOP_PIN) $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP)/orfs) \
+  PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*'
+TOP_ENV = PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) TOP_DB=$(abspath $(TOP)/place/opm_top.odb) \
+  TOP_REPORTS=$(abspath $(TOP)/reports) TOP_SDC=$(abspath constraints/opm_top.sdc)
+
+.PHONY: top-synth top-pins top-floorplan top-place top-ir top-early
+
+$(shell mkdir -p $(TOP)/stamps)
+
+# SYNTHESIS
+define TOP_SYNTH
+mkdir -p $(TOP)/synth
+TOP_SYNTH_DIR=$(TOP)/synth TOP_THREADS=$(THREADS) TOP_VTS="LVT RVT" TOP_RTL="$(TOP_RTL)" \
+  PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) $(TOP_PIN) $(SYNTH) --run-record $(TOP)/synth/run.json \
+  tools/synth_top.tcl 2>&1 | tee $(TOP)/synth/synth.log | grep -E "FLOW-04[0-2]|ERROR"
+endef
+
+top-synth: $(TOP)/synth/opm_top.v
+
+$(TOP)/stamps/synth: $(TOP_RTL) tools/synth_top.tcl constraints/opm_top.sdc $(TOP_VIEWS) FORCE
+	$(file >$@.command,$(TOP_SYNTH))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(TOP)/synth/opm_top.v: $(TOP)/stamps/synth
+	$(TOP_SYNTH)
+
+# PIN ORDER
+# The pin-order file holds absolute places, so it is made again whenever the die changes.
+top-pins:
+	tclsh scripts/top_pin_order.tcl $$($(TOP_ORFS) print-DIE_AREA | awk '{print $$4, $$5}') > flow/opm_top/pins_a.csv
+
+# FLOORPLAN
+TOP_FLOW_INPUTS := flow/opm_top/config.mk constraints/opm_top.sdc scripts/top_outline.tcl flow/opm_top/write_def.tcl
+
+define TOP_FLOORPLAN
+rm -rf $(TOP)/orfs $(TOP)/floorplan
+mkdir -p $(TOP_RESULTS) $(TOP)/floorplan
+cp $(TOP)/synth/opm_top.v $(TOP_RESULTS)/1_2_yosys.v
+cp constraints/opm_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+$(TOP_ORFS) do-1_synth do-floorplan
+cp $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan/opm_top.odb
+DB=$(TOP)/floorplan/opm_top.odb DEF=$(TOP)/floorplan/opm_top.def $(TOP_PIN) $(PNR) -exit flow/opm_top/write_def.tcl
+endef
+
+top-floorplan: $(TOP)/floorplan/opm_top.odb
+
+$(TOP)/stamps/floorplan: $(TOP)/synth/opm_top.v $(TOP_VIEWS) $(TOP_FLOW_INPUTS) flow/opm_top/pins_a.csv \
+  flow/opm_top/pins.tcl flow/opm_top/macros.tcl flow/opm_top/pdn.tcl flow/opm_top/scan_swap.tcl FORCE
+	$(file >$@.command,$(TOP_FLOORPLAN))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(TOP)/floorplan/opm_top.odb: $(TOP)/stamps/floorplan
+	$(TOP_FLOORPLAN)
+
+# PLACEMENT
+define TOP_PLACE
+rm -rf $(TOP)/place
+mkdir -p $(TOP)/place
+$(TOP_ORFS) do-place do-3_6_place_repair_timing
+cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP)/place/opm_top.odb
+cp $(TOP)/orfs/reports/asap7/opm_top/base/scan_chains.txt $(TOP)/place/
+DB=$(TOP)/place/opm_top.odb DEF=$(TOP)/place/opm_top.def $(TOP_PIN) $(PNR) -exit flow/opm_top/write_def.tcl
+$(TOP_ENV) $(TOP_PIN) $(PNR) -threads $(THREADS) -exit flow/opm_top/report_place.tcl 2>&1 | tee $(TOP)/place/timing.log
+endef
+
+top-place: $(TOP)/place/opm_top.def
+
+$(TOP)/stamps/place: $(TOP)/floorplan/opm_top.odb $(TOP_FLOW_INPUTS) flow/opm_top/regions.tcl \
+  flow/opm_top/scan_stitch.tcl flow/opm_top/report_place.tcl FORCE
+	$(file >$@.command,$(TOP_PLACE))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(TOP)/place/opm_top.def: $(TOP)/stamps/place
+	$(TOP_PLACE)
+
+# STATIC IR DROP
+# The bump sources that the run finds on the M9 straps are written for sign-off as well. Each
+# partition counts 90 mW until its own power run gives a figure: its placed netlist at TT with the
+# default activity, its eight SRAMs at 3 mW each.
+top-ir: $(TOP)/place/opm_top.def
+	$(TOP_ENV) TOP_PARTITION_MW=90 TOP_SOURCES=flow/opm_top/bumps.toml \
+	  TOP_BUMP_PITCH=$$($(TOP_ORFS) print-TOP_BUMP_PITCH | awk '{print $$2}') \
+	  $(TOP_PIN) $(PNR) -threads $(THREADS) -exit flow/opm_top/ir.tcl 2>&1 | tee $(TOP)/place/ir.log
+
+# EARLY SIGN-OFF
+top-early: $(TOP)/place/opm_top.def
+	$(SIGNOFF) run signoff/opm_top.toml --early $< --out $(BUILD)/signoff/top_early
