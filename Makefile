@@ -14,8 +14,10 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 .PHONY: ci monitor-synth monitor-eqcheck monitor-floorplan monitor-place monitor-views monitor-early \
   check-floorplan check-floorplan-bad FORCE
 
-CI_TARGETS += monitor-place check-floorplan check-floorplan-bad
-ci: $(CI_TARGETS)
+# Continuous integration: every step runs, and the summary counts them.
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
+ci:
+	SIGNOFF_CHECKS=$(SIGNOFF_CHECKS) scripts/ci.sh
 
 # Each stage reruns when the content of its inputs or its command changes: the stamp
 # beside it is rewritten only then.

@@ -1,0 +1,20 @@
+// Behavioural model of the kit's clock gate, for RTL simulation only.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  // The enable is latched while the clock is low, so it cannot cut a high phase short.
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
