@@ -219,9 +219,9 @@ Each instance keeps, for each of its 16 points:
      - Q20.12, signed 32 bits, units of 1/4 LSB^2
      - 0
 
-The first ``ADAPT_LANES`` symbols of each valid tap word (symbols 0 and 1 in
-this design), where their lanes are enabled and ``CONTROL.lms_enable`` is
-1, adapt the state of their point. Updates adapt outside windows too,
+The first ``ADAPT_LANES`` symbols of each valid tap word (symbol 0 alone in
+this design, where ``ADAPT_LANES`` = 1), where their lanes are enabled and
+``CONTROL.lms_enable`` is 1, adapt the state of their point. Updates adapt outside windows too,
 except in the hold below.
 
 Let C(n) be a centroid as it stands in core cycle n (after edge n), and let
@@ -237,7 +237,8 @@ may be used, since all timings below are relative). For each axis:
 
 So a symbol of word t uses every update of words t - 3 and earlier, and
 none of words t - 2, t - 1 or of the other symbols of its own word. With
-two adapting lanes a symbol can miss up to five updates of its point.
+one adapting lane a symbol can miss up to two updates of its point (3 x
+``ADAPT_LANES`` - 1 in general).
 
 For the covariance, each adapting symbol also forms e_h = e >>> 7 per axis
 (half-LSB units, signed 10 bits) and the products

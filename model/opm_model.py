@@ -9,7 +9,7 @@ from dataclasses import dataclass
 INSTANCES = 8
 POINTS = 16
 SYMBOLS = 4
-ADAPT_LANES = 2
+ADAPT_LANES = 1
 BANKS = 8
 BANK_WORDS = 128
 QUEUE_DEPTH = 8

@@ -1,6 +1,6 @@
 // One constellation monitor instance, hardened as the partition of the block.
 module opm_monitor #(
-  parameter int ADAPT_LANES = 2
+  parameter int ADAPT_LANES = 1
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -102,7 +102,7 @@ def test_lms_follows_the_recurrence():
                    for axis in range(2)] for p in range(2)])
         v.append([[model.saturate(v[n][p][k] + covariance_steps.get((n - 4, p, k), 0), 32)
                    for k in range(3)] for p in range(2)])
-        for x_i, x_q, p in words[n] if n < len(words) else []:
+        for x_i, x_q, p in words[n][:model.ADAPT_LANES] if n < len(words) else []:
             e_i = 256 * x_i - (c[n + 1][p][0] >> 16)
             e_q = 256 * x_q - (c[n + 1][p][1] >> 16)
             for axis, e in enumerate((e_i, e_q)):
