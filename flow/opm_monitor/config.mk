@@ -26,8 +26,8 @@ export MONITOR_SDC = $(SDC_FILE)
 # FLOORPLAN
 # The outline is fixed for the top. The core keeps one row clear at the north and south
 # edges, where the rails would straddle the boundary and lose their vias.
-export DIE_AREA = 0 0 145.044 125.82
-export CORE_AREA = 0 0.27 145.044 125.55
+export DIE_AREA = 0 0 136.404 118.8
+export CORE_AREA = 0 0.27 136.404 118.53
 export MACRO_PLACEMENT_TCL = $(MONITOR_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54

@@ -5,9 +5,11 @@ set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 
 set order [open $::env(TOP_PIN_ORDER)]
-gets $order
 set east_end 0.0
 while {[gets $order line] >= 0} {
+  if {[string match "#*" $line] || [string match "port,*" $line]} {
+    continue
+  }
   lassign [split $line ,] port edge layer x y
   if {$x > $die_width || $y > $die_height} { error "$port at $x $y lies outside the die" }
   place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
