@@ -11,8 +11,8 @@ $(shell mkdir -p $(MONITOR)/stamps)
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
-.PHONY: ci monitor-synth monitor-eqcheck monitor-floorplan monitor-place monitor-views monitor-early \
-  check-floorplan check-floorplan-bad FORCE
+.PHONY: ci monitor-synth monitor-eqcheck monitor-eqcheck-placed monitor-floorplan monitor-place monitor-views \
+  monitor-early check-floorplan check-floorplan-bad check-remove-ports-bad FORCE
 
 # Continuous integration: every step runs, and the summary counts them.
 SIGNOFF_CHECKS ?= lock,design,bench,mutants
@@ -94,5 +94,16 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/opm_monitor.def \
 	  --config $(BAD_FLOORPLAN)/config.mk --lef $(MONITOR_LEFS) > $(BUILD)/check_floorplan_bad.log
 	while read -r fault; do grep -qF "$$fault" $(BUILD)/check_floorplan_bad.log; done < $(BAD_FLOORPLAN)/expected.txt
+
+# The bad netlist declares its scan outputs as inputs. The port removal must refuse it and
+# write no copy.
+BAD_PORTS := tests/cases/remove_ports_bad
+check-remove-ports-bad:
+	rm -rf $(BUILD)/remove_ports_bad
+	mkdir -p $(BUILD)/remove_ports_bad
+	! python3 scripts/remove_ports.py $(addprefix --port ,$(MONITOR_SCAN_OUTPUTS)) $(BAD_PORTS)/opm_monitor.v \
+	  $(BUILD)/remove_ports_bad/opm_monitor.v 2> $(BUILD)/remove_ports_bad/remove_ports.log
+	test ! -e $(BUILD)/remove_ports_bad/opm_monitor.v
+	while read -r fault; do grep -qF "$$fault" $(BUILD)/remove_ports_bad/remove_ports.log; done < $(BAD_PORTS)/expected.txt
 
 FORCE:

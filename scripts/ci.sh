@@ -41,8 +41,13 @@ step monitor-place make monitor-place
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
 step monitor-eqcheck make monitor-eqcheck
+step monitor-eqcheck-placed make monitor-eqcheck-placed
+step check-remove-ports-bad make check-remove-ports-bad
 step monitor-early make monitor-early
 step top-early make top-early
+step check-scan-monitor make check-scan-monitor check-scan-monitor-bad
+step check-scan-top make check-scan-top check-scan-top-bad
+step check-reset-x make check-reset-x check-reset-x-bad
 
 echo "ci: ${failed_steps[*]:-no step failed}"
 echo "$passed passed, $failed failed"
