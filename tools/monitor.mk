@@ -82,3 +82,35 @@ endef
 
 # EARLY SIGN-OFF
 MONITOR_EARLY = $(SIGNOFF) run signoff/opm_monitor.toml --early $(MONITOR)/place/opm_monitor.def --out $(BUILD)/signoff/monitor_early
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The RTL ties scan_out low and the stitched chains drive it, so the port comes off both sides.
+# With scan_en held low every scan flop acts as a plain one. no_guess makes the checker stop at a
+# cell that the libraries lack instead of dropping it.
+MONITOR_SCAN_OUTPUTS := scan_out
+MONITOR_EQUIV_PLACED_DIR = $(realpath $(BUILD))/opm_monitor/eqcheck_placed
+define MONITOR_EQUIV_PLACED
+rm -rf $(MONITOR_EQUIV_PLACED_DIR)
+mkdir -p $(MONITOR_EQUIV_PLACED_DIR)/in $(MONITOR_EQUIV_PLACED_DIR)/placed
+DB=$(MONITOR)/place/opm_monitor.odb VERILOG=$(MONITOR_EQUIV_PLACED_DIR)/placed/opm_monitor.v \
+  $(PNR) -exit flow/opm_monitor/write_netlist.tcl
+python3 scripts/remove_ports.py $(addprefix --port ,$(MONITOR_SCAN_OUTPUTS)) \
+  $(MONITOR_EQUIV_PLACED_DIR)/placed/opm_monitor.v $(MONITOR_EQUIV_PLACED_DIR)/in/opm_monitor.v
+cp -r $(MONITOR)/synth/stages $(MONITOR_EQUIV_PLACED_DIR)/in/
+$(SYNTH) ref --top opm_monitor $(addprefix --lib ,$(MONITOR_EQUIV_LIBS)) $(addprefix --remove-port ,$(MONITOR_SCAN_OUTPUTS)) \
+  -o $(MONITOR_EQUIV_PLACED_DIR)/in/ref.v --findings $(MONITOR_EQUIV_PLACED_DIR)/in/findings.txt $(MONITOR_RTL)
+sed -e 's|@LIBS@|$(MONITOR_EQUIV_LIST)|' -e 's|@THREADS@|$(THREADS)|' -e '$$a constants: {scan_en: 0}' -e '$$a no_guess: true' \
+  tools/eqcheck_monitor.yaml > $(MONITOR_EQUIV_PLACED_DIR)/job.yaml
+cd $(MONITOR_EQUIV_PLACED_DIR) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.log
+endef
+
+monitor-eqcheck-placed: $(MONITOR)/eqcheck_placed.pass
+
+$(MONITOR)/stamps/eqcheck_placed: $(MONITOR)/place/opm_monitor.def $(MONITOR)/synth/opm_monitor.v $(MONITOR_RTL) \
+  flow/opm_monitor/write_netlist.tcl scripts/remove_ports.py tools/eqcheck_monitor.yaml FORCE
+	$(file >$@.command,$(MONITOR_EQUIV_PLACED))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(MONITOR)/eqcheck_placed.pass: $(MONITOR)/stamps/eqcheck_placed
+	$(MONITOR_EQUIV_PLACED)
+	touch $@
