@@ -38,6 +38,7 @@
       "rtl/alarm_aggregate.sv",
       "rtl/result_stream.sv",
       "rtl/opm_top.sv",
+      "tb/opm_reference.sv",
       "tb/opm_tb.sv"
     ],
     "inc": [],
@@ -47,7 +48,15 @@
     "seconds": 40,
     "instance": "dut.u_monitor_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=resets",
+      "+test=reset_apb",
+      "+test=overflow",
+      "+test=ready",
+      "+test=window_lengths",
+      "+test=registers",
+      "+test=settings"
     ]
   },
   "spec": "doc/interface.rst",

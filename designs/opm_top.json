@@ -24,24 +24,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "opm_tb",
-    "files": ["tb/opm_tb.sv"],
+    "files": [
+      "tb/opm_reference.sv",
+      "tb/opm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=resets",
+      "+test=reset_apb",
+      "+test=overflow",
+      "+test=ready",
+      "+test=window_lengths",
+      "+test=registers",
+      "+test=settings"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/opm_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "opm_monitor"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/opm_top/config.mk", "sdc": ["constraints/opm_top.sdc"]},
+  "flow": {
+    "config": "flow/opm_top/config.mk",
+    "sdc": [
+      "constraints/opm_top.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
