@@ -1,0 +1,246 @@
+SULAWESI-OPM constellation margin monitor
+=========================================
+
+The block watches the decided symbols of a 1.6T coherent DSP and measures
+how far each constellation point has moved and how noisy it is. Eight
+identical monitor instances (``opm_monitor``, one per polarization and
+tributary) each take 4 symbols per cycle from a valid-only tap. Each
+instance bins the error of every symbol against its point's current
+centroid into a 16 x 16 histogram for each of the 16 points, adapts each
+point's centroid and I/Q covariance by LMS, and after each window reports
+per-point and aggregate SNR and the displacement of each centroid from the
+ideal grid. The shared top (``opm_top``) distributes the tap, runs the
+window timebase, decodes APB registers, aggregates the instances, raises
+alarms and streams results and histograms to the performance-monitor
+aggregator.
+
+The kit is ASAP7. Setup and hold are closed at SS 0.63 V 100 C, hold also
+at FF 0.77 V 0 C, and power is taken at TT. What the ports and registers do
+is specified in the interface specification; this document gives the
+structure behind it and derives the main sizes and margins.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - partition, hardened eight times
+     - ``opm_monitor``, instances ``u_monitor_0`` to ``u_monitor_7``
+   * - top level
+     - ``opm_top``
+   * - core clock, 1.125 GHz
+     - ``core_clk``, 888 ps
+   * - APB clock, 100 MHz, asynchronous
+     - ``apb_clk``, 10 ns, top only
+   * - resets
+     - ``core_rst_n``, ``apb_rst_n``, active low, asynchronous at the pins
+   * - modes
+     - ``func``; ``shift`` (``scan_en`` = 1, both clocks at 10 ns)
+   * - SRAM
+     - ``fakeregfile_128x64`` behind ``histogram_ram``
+   * - clock gate
+     - ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``
+   * - synchronizer
+     - ``synchronizer``, a chain of at least two flip-flops
+
+The partition has one clock. It takes ``core_rst_n`` already synchronized
+and pipelined by the top, so its reset is synchronous. ASAP7's scan flops
+have no asynchronous reset, so no flop in the design has one and the reset
+pins go only into synchronizers.
+
+Partition pipeline
+------------------
+
+Edges are counted from the one that captures a tap word in the port
+register (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered result
+     - Unit
+   * - 0
+     - tap word, valid, window pulses
+     - ``opm_monitor`` port registers
+   * - 1
+     - error of each symbol against its point's centroid (Q10.8)
+     - ``bin_lane`` (4)
+   * - 2
+     - bin address {point, binI, binQ}; centroid steps of the adapting
+       lanes; covariance products
+     - ``bin_lane``, ``lms_adapt``
+   * - 3
+     - centroid written; covariance steps
+     - ``lms_adapt``
+   * - 4
+     - covariance written
+     - ``lms_adapt``
+   * - 3 and on
+     - merged updates queued per bank, one taken per bank and cycle
+     - ``bank_crossbar``
+   * - queue + 1 to + 4
+     - SRAM read, SRAM output register, compare and saturating add into
+       the write register, SRAM write
+     - ``bank_update`` (8)
+
+A centroid update of word t is used by every symbol captured at edge
+t + 3 or later. The requirement allows 5 cycles, so 2 cycles stay free for
+a pipeline stage if timing needs one. The bank update loop is the tightest
+cycle of the block: the lane select, the compare with three in-flight
+writes, the choice of the newest and the 16-bit saturating add all fit
+between the SRAM output register and the write register.
+
+Histogram banks
+~~~~~~~~~~~~~~~
+
+Bank k holds points 2k and 2k + 1: 2 x 256 bins of 16-bit counters, 512
+counters in 128 words of 64 bits, which is one ``fakeregfile_128x64``. A
+bank takes one update per cycle. Each bank has an 8-entry queue that can
+take all four symbols of a cycle. With uniform points the mean load is 0.5
+updates per bank and cycle, and the queue only overflows on bursts of
+several cycles that send most symbols to one bank. The queue study of the
+reference model gives the drop rate for each depth; depth 8 holds the
+target of fewer than 1 in 1,000 dropped with a wide margin.
+
+Write masks let the bank unit write one 16-bit lane, and the write data is
+the count repeated four times, so each macro has 16 distinct data nets
+that need hold repair instead of 64.
+
+LMS state
+~~~~~~~~~
+
+Each point keeps its centroid in Q8.24 and its covariance terms in Q20.12
+(units of 1/4 LSB^2). The fraction widths are set so that the shift by
+the LMS step discards nothing for any step the registers allow (kc up to
+15, kv up to 12). A Q8.8 centroid would settle up to 2 LSB low at
+kc = 10, because every truncated step rounds the same way.
+
+The state holds for 1024 cycles from the end of a window. The estimator
+needs fewer than 900 cycles (17 divisions of 32 cycles and the sums), so
+it always reads a state that is exactly the window's final one.
+
+Estimator
+~~~~~~~~~
+
+The estimator forms, for every point, the signal energy from the
+centroid, the noise from the two variances, and the displacement from the
+ideal grid, and then divides the mean energy by each point's noise and by
+the mean noise. One sequential divider, one quotient bit per cycle, serves
+all 17 divisions.
+
+Top
+---
+
+* ``tap_spine``: stage 1 flops within 20 um of the tap pins, stage 2 flops
+  at each partition's tap port. Every instance sees the same two-cycle
+  latency, and the window pulses pass through equal pipelines.
+* ``apb_bridge`` (APB domain): a level request and acknowledge handshake
+  through synchronizers, with address and data held stable while the
+  request is high, which is a qualified crossing.
+* ``top_regs``: top registers and a pipelined register bus to the
+  instances.
+* ``window_timebase``: timestamp, window start and freeze, idle tracking.
+* ``alarm_aggregate``: minimum SNR, maximum displacement and drop sum over
+  the instances, thresholds, sticky alarms, interrupt through a
+  synchronizer.
+* ``result_stream``: header, instance dumps in turn, summary; a 16-word
+  FIFO that is deeper than the credit round trip; an output register whose
+  load enable comes from ``result_ready`` at the pin.
+* ``reset_pipeline``: a synchronizer for each reset pin and equal reset
+  pipelines to the partitions.
+
+Clocks and budgets
+------------------
+
+All budgets count from the mean clock arrival at the port registers, so
+clock latency is not part of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside budget
+     - Left inside (period - budget - 27 ps setup uncertainty)
+   * - tap pins to stage 1 flops
+     - 400 ps (B: 485 ps)
+     - 461 ps (B: 376 ps)
+   * - ``result_ready`` to the output register's enable
+     - 355 ps (B: 445 ps)
+     - 506 ps (B: 416 ps)
+   * - result registers to ``result_valid``, ``result_data``
+     - 355 ps (B: 445 ps)
+     - 506 ps (B: 416 ps)
+   * - APB pins
+     - 4.0 ns at 10 ns
+     - 5.97 ns
+   * - partition ports (first cut)
+     - 70% of the period outside
+     - 30% of the period inside, 239 ps
+
+The result registers sit near 0.45 of the die's width so that both the
+east pins of stepping A and the west pins of stepping B lie within reach
+of the 416 ps path. The tap's stage 1 paths keep at least 85 ps of setup
+slack in stepping A, so that B's 85 ps higher input delay still meets.
+
+Every partition input is captured in a port register and every output
+comes from one, except the clock, ``scan_en`` (which must reach every scan
+flop and clock gate in the same cycle) and the scan chain ends. Paths
+across the partition boundary are therefore register to register, and
+the first cut gives each side 30% of the period and the wire between them
+the rest.
+
+Resets
+------
+
+Each reset pin enters a two-stage synchronizer in its own domain. The core
+reset then reaches every partition through equal pipelines, so all eight
+instances leave reset in the same cycle. The core reset must last 48 core
+cycles: three APB periods (30 ns, 33.8 core cycles), so that the APB side
+always sees it through its synchronizer, plus the core reset pipeline.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1 with the long edge south. Two rows of
+four partitions, all in R0 with their ports on their south edges, are
+separated by channels of at most 12 um. Under the south row a strip holds
+the top logic and the tap spine, because horizontal top wiring can only
+run there or in the row channel: the partitions use M2 to M6, and only M7
+passes over them.
+
+The south edge holds, west to east, 40 um kept free for stepping B's
+result pins, the 648 tap pins at about 0.6 um pitch in the carrier
+recovery's symbol-major order, and the 66 result pins at the east end in
+stepping A. APB, scan, clocks and resets enter on the west edge.
+
+The partition is sized for 52% utilization. Its eight macros stand in four
+columns of two, two columns against the west edge and two against the
+east edge. In each pair the column west of the bank channel is mirrored
+(MY, pins on its east side) and the column east of it is R0 (pins on its
+west side), so both pin edges face an 18 um channel that holds the four
+bank update units and their hold buffers. The crossbar and LMS sit between
+the two groups, and the ports, binning and estimator in the south band.
+
+Power
+-----
+
+The partition has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6; straps over the macros reach their M4 rails. The top has an
+M8 and M9 mesh fed from VDD and VSS bumps at 40 um pitch for each rail,
+each bump given to sign-off as several source points on the straps under
+its pad, and stacked vias down to the partitions' M6 pins. The 3% static
+IR budget is split 0.6% in the partition and 2.4% at the top, since the
+drops of the two levels add. Each SRAM counts 3 mW.
+
+Scan
+----
+
+Every flop is a scan flop. Each partition has four chains, stitched by
+location after global placement. At the top each partition chain reaches
+its own pin pair, and the top has three core chains and one APB chain, so
+that no chain crosses a clock domain. No chain ends on a synchronizer's
+first stage.

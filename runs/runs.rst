@@ -1,0 +1,67 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V,
+100 C) with 5% derates, 10% on the SRAM's typical-only view, 27 ps setup
+and 8 ps hold uncertainty, ideal clocks before the clock tree. Hold at
+placement is also ideal-clock. Figures that rest on the SRAM's typical-only
+timing view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um^2)
+     - Record
+   * - monitor-1
+     - opm_monitor, ADAPT_LANES 2
+     - b3e2cdf (RTL), 2fa8f64 (flow, first outline)
+     - placed
+     - +11.1
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 9,512 cells in 18,171 core (52.3%)
+     - monitor-1-lanes.rst
+   * - monitor-2
+     - opm_monitor, ADAPT_LANES 1
+     - 1640d12
+     - placed
+     - +21.3
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 8,372 cells in 16,131 core (51.9%)
+     - monitor-1-lanes.rst
+   * - top-1
+     - opm_top on the monitor-1 views
+     - 3691665 (flow), views of monitor-1
+     - placed
+     - +83.3
+     - 0
+     - +24.4
+     - none in a trial global route
+     - not routed
+     - die 638.9 x 315.4
+     - top-1-floorplan.rst
+   * - top-2
+     - opm_top on the monitor-2 views
+     - 1640d12
+     - placed
+     - +47.9
+     - 0
+     - +23.6
+     - not run
+     - not routed
+     - die 604.4 x 300.2
+     - top-1-floorplan.rst
