@@ -133,6 +133,8 @@ module opm_tb;
   bit             last_valid = 0;
   logic [63:0]    last_data = '0;
   bit             last_ready = 0;
+  int             boundary_stall = 0;
+  int             boundary_index = -1;
   int             stream_index = 0;
   int             windows_done = 0;
   longint         expected_length = 16;
@@ -296,8 +298,19 @@ module opm_tb;
   endfunction
 
   // Toggling for the first quarter of the stream, random for the second, long stalls after.
+  // Long stalls also start just before instance 0's last word and before the summary, so that the
+  // FIFO is full when a turn ends and the next instance or the summary must wait for room.
   function automatic bit next_ready();
     if (ready_mode == READY_HIGH) return 1;
+    if (boundary_stall > 0) begin
+      boundary_stall--;
+      return 0;
+    end
+    if (stream_index != boundary_index && (stream_index == 1 + 1042 - 4 || stream_index == STREAM_WORDS - 4)) begin
+      boundary_index = stream_index;
+      boundary_stall = 300;
+      return 0;
+    end
     if (stream_index < STREAM_WORDS / 4) return !last_ready;
     if (stream_index < STREAM_WORDS / 2) return $urandom_range(1, 0) == 1;
     return long_stalls();
