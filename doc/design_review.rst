@@ -31,15 +31,15 @@ cases R2-1 to R2-4 at the end.
      - high
      - ``result_ready`` at the pin drives the output register's load enable
        in the same cycle; a skid register keeps the FIFO side registered.
-     - Bench run with ``result_ready`` random and toggling every cycle.
+     - Bench run ``ready`` (toggling every cycle, then random).
    * - DR-3
      - The dump clears each word as it reads it, so words in flight when
        the stream stalls are lost.
      - high
      - Credit-based dump, one credit per word leaving a 16-word result
        FIFO.
-     - Bench run with long and random stalls during dumps, exact
-       histogram totals.
+     - Bench run ``ready`` (long and random stalls during dumps), with
+       every word checked exactly.
    * - DR-4
      - A core reset of 20 core cycles in the middle of an APB write is not
        seen by the APB side, which then hangs or gets OKAY for a write
@@ -48,15 +48,16 @@ cases R2-1 to R2-4 at the end.
      - A synchronized core-in-reset level gives PSLVERR; after either
        reset the bridge waits for the acknowledge low and the core for the
        request low; the core reset is at least 48 core cycles.
-     - Bench run asserting the core reset in each cycle of an APB
-       transfer.
+     - Bench run ``reset_apb`` (core reset in each cycle of writes and
+       reads).
    * - DR-5
      - A register whose clock gate opens only on its write strobe never
        sees the synchronous reset.
      - high
      - Every clock gate's enable includes the synchronous reset.
-     - Four-state reset simulation; bench reads every configuration
-       register after a core reset in mid-traffic.
+     - Four-state reset check (``check-reset-x``); bench run ``resets``
+       reads every configuration register after a core reset in
+       mid-traffic.
    * - DR-6
      - In continuous mode with a window of one cycle, the timebase sees
        the idle flags from before the start and starts again during the
@@ -65,14 +66,16 @@ cases R2-1 to R2-4 at the end.
      - After a start the timebase waits for every idle flag to fall; the
        minimum window is 16 cycles; an instance ignores a start unless
        idle.
-     - Bench runs with window lengths 0, 1 and 16, single and continuous.
+     - Bench run ``window_lengths`` (0, 1 and 16, single and
+       continuous).
    * - DR-7
      - Products, shift and sum of the covariance in one cycle take about
        856 ps before wires and derates.
      - high
      - Products registered at edge 2, steps at edge 3, covariance written
        at edge 4.
-     - Placed timing of the partition at SS (run record).
+     - Placed timing of the partition at SS (runs monitor-1 and
+       monitor-2).
    * - DR-8
      - Select, subtract, shift and clamp in one cycle took about 800 ps,
        and splitting it moved the use of an update past 5 cycles.
@@ -80,43 +83,45 @@ cases R2-1 to R2-4 at the end.
      - Error registered at edge 1, bin at edge 2, centroid written at
        edge 3: an update is used by every symbol captured 3 or more
        cycles later.
-     - Bench model's exact compare of every result word and centroid.
+     - Bench runs ``workload`` and ``settings``: every result word and
+       centroid against the cycle-exact model.
    * - DR-9
      - Single-point bumps at 40 um pitch drop about 2.5% at the top, and
        alternating rails about 4.9%.
      - high
      - Bumps of each rail at 40 um, each as several source points on the
        straps under its pad; the 3% split 0.6% partition, 2.4% top.
-     - IR estimate of the top grid on its floorplan; sign-off IR.
+     - IR estimate of the top grid (runs top-1 and top-2); sign-off IR
+       is not run yet.
    * - DR-10
      - A 12-bit APB address cannot hold eight instances and the top's
        registers.
      - medium
      - ``apb_paddr[13:0]``, top below 0x2000, instance n at
        0x2000 + 0x400 n.
-     - Bench run on the first and last register of every instance and
-       of the top.
+     - Bench run ``registers``.
    * - DR-11
      - All 36 input nets of each macro fail its 50 ps hold at FF without
        delay cells.
      - medium
      - SRAM clock pins on the register tree about 40 ps early at FF; room
        for hold buffers in the bank channels.
-     - Hold at FF after the clock tree (run record of the routed
-       partition).
+     - Hold at FF after the clock tree; not run yet.
    * - DR-12
      - A registered ``scan_en`` reaches the flops one edge late.
      - medium
      - The clock, ``scan_en`` and the chain ends are exempt from the port
        register rule.
-     - Scan shift simulation through every chain.
+     - Scan shift check through every chain (``check-scan-monitor``,
+       ``check-scan-top``).
    * - DR-13
      - The delayed-LMS staleness was stated as 2 updates, where a symbol
        can miss 5 (two lanes) or 11 (four lanes).
      - medium
      - The specification states the rule by cycle, and the models are
        cycle-exact to it.
-     - Bench model's exact compare of centroids and covariances.
+     - Bench run ``workload``: centroids and covariances read back and
+       compared exactly.
    * - Not taken
      - The result outputs' budget was said to ignore the clock latency of
        the result registers.
@@ -124,7 +129,8 @@ cases R2-1 to R2-4 at the end.
      - Port budgets count from the mean clock arrival at the port
        registers, so latency is not in the budget. What remains is the
        30 ps port-register window and stepping B's 416 ps internal path.
-     - Sign-off clocks check at the top; stepping B's timing run.
+     - Sign-off clocks check at the top and stepping B's timing run;
+       neither is run yet.
    * - R2-1
      - Dump credits had no starting value or owner, so eight instances
        could overflow the shared FIFO or all wait for a first credit.
@@ -132,27 +138,30 @@ cases R2-1 to R2-4 at the end.
      - Credits reset to zero; the top gives credits only to the instance
        whose turn it is, one per reserved free FIFO place and exactly one
        per word of its dump; header and summary reserve places.
-     - Bench run with long stalls as an instance's dump ends; result
-       stream assertion.
+     - Bench run ``ready``: 300-cycle stalls just before instance 0's
+       last word and before the summary; the stream checker's order
+       assertion.
    * - R2-2
      - A Q8.8 centroid loses the fraction below the LMS step, and the loop
        settles 2 LSB low at kc = 10.
      - high
      - Centroids keep 24 fraction bits (Q8.24) and covariances 12 bits
        (Q20.12, kv limited to 12), so the step shift discards nothing.
-     - Model tests at every kc and kv; bench compare of centroids.
+     - Model tests (kv above 12); bench runs ``workload`` and
+       ``vectors``.
    * - R2-3
      - A core reset after the read acknowledge has crossed clears the
        read data before the bridge takes it.
      - medium
      - The core's read-data holding register has no reset and loads only
        when a new access is answered.
-     - Bench run asserting the core reset in each cycle of an APB read.
+     - Bench run ``reset_apb`` (a read answered before the reset
+       returns the data read).
    * - R2-4
      - LMS kept adapting while the estimator read its state, so E, N_p
        and d_p came from different times.
      - medium
      - LMS holds for exactly 1024 cycles from the freeze; the estimator
        reads the state during the hold.
-     - Bench model's exact compare of result words after windows with
-       the tap running.
+     - Bench run ``settings`` (words on both sides of the hold's end)
+       and ``workload``.
