@@ -173,8 +173,13 @@ module bank_update (
       new_count = lane_sum[15:0];
     end
 
+    // Constant lane offsets: Verilator misplaces a variable-offset write once Yosys has flattened it.
     new_full = forward_full;
-    new_full[16*compute_lane +: 16] = new_count;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (compute_lane == 2'(lane)) begin
+        new_full[16*lane +: 16] = new_count;
+      end
+    end
   end
 
   // WRITE REGISTER AND WRITES IN FLIGHT
