@@ -19,6 +19,18 @@ at FF 0.77 V 0 C, and power is taken at TT. What the ports and registers do
 is specified in the interface specification; this document gives the
 structure behind it and derives the main sizes and margins.
 
+Sizing
+------
+
+The plan's sizing parameter is the number of adapting lanes, the symbols
+of each tap word that update the LMS state (1 to 4). At the first
+synthesis the partition had 43,389 cells with two lanes and 35,162 with
+one, against an estimate of 24,000, so the design uses one lane
+(``ADAPT_LANES`` = 1). Most of the rest of the difference is state that
+the function needs: 2,560 flops of LMS state at the fraction widths below,
+1,024 result flops in the estimator, and whole in-flight SRAM words in
+the bank units. The top has 11,688 cells, against an estimate of 12,000.
+
 Levels and names
 ----------------
 
@@ -103,12 +115,34 @@ bank takes one update per cycle. Each bank has an 8-entry queue that can
 take all four symbols of a cycle. With uniform points the mean load is 0.5
 updates per bank and cycle, and the queue only overflows on bursts of
 several cycles that send most symbols to one bank. The queue study of the
-reference model gives the drop rate for each depth; depth 8 holds the
-target of fewer than 1 in 1,000 dropped with a wide margin.
+reference model (``model/queue_study.py``: 4 symbols a cycle, uniform
+points, Gaussian noise of 5 LSB at a grid step of 30, bin width 2) gives
+the drop rate of the specification's queue rule for each depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue depth
+     - Symbols dropped
+   * - 4
+     - 5.95e-3
+   * - 6
+     - 2.35e-4
+   * - 8
+     - 9.2e-6
+
+The rule counts the room from the occupancy at the start of the cycle, so
+the entry that leaves in a cycle frees nothing in that cycle. Depth 8 holds
+the target of fewer than 1 in 1,000 dropped about 100 times over. The
+sustained workload of the testbench measures 8 dropped symbols per
+million.
 
 Write masks let the bank unit write one 16-bit lane, and the write data is
 the count repeated four times, so each macro has 16 distinct data nets
-that need hold repair instead of 64.
+that need hold repair instead of 64. The bank unit keeps the whole 64-bit
+word of each of its three writes in flight, because a read and a write of
+one word at the same edge return an unknown word, not only an unknown
+lane. This costs 192 flops a bank.
 
 LMS state
 ~~~~~~~~~
@@ -217,7 +251,10 @@ result pins, the 648 tap pins at about 0.6 um pitch in the carrier
 recovery's symbol-major order, and the 66 result pins at the east end in
 stepping A. APB, scan, clocks and resets enter on the west edge.
 
-The partition is sized for 52% utilization. Its eight macros stand in four
+The partition is sized for 52% utilization: 136.4 x 118.8 um at one
+adapting lane (35,162 cells at synthesis). The top's die follows from it:
+604.4 x 300.2 um, with channels of 11.8 um between columns and 10.3 um
+between rows and a south strip of 47.5 um. Its eight macros stand in four
 columns of two, two columns against the west edge and two against the
 east edge. In each pair the column west of the bank channel is mirrored
 (MY, pins on its east side) and the column east of it is R0 (pins on its
