@@ -72,7 +72,7 @@ $(MONITOR)/place/opm_monitor.def: $(MONITOR)/stamps/place
 # MONITOR VIEWS
 monitor-views: $(MONITOR)/views/opm_monitor.lef
 
-$(MONITOR)/stamps/views: $(MONITOR)/place/opm_monitor.def constraints/opm_monitor.sdc \
+$(MONITOR)/stamps/views: $(MONITOR)/final/opm_monitor.def constraints/opm_monitor.sdc \
   flow/opm_monitor/write_views.tcl FORCE
 	$(file >$@.command,$(MONITOR_VIEWS))
 	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command

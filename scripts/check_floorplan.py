@@ -11,7 +11,7 @@ CHAINS = 4
 CHANNEL_UM = 18.0
 CHANNEL_TOLERANCE_UM = 0.1
 SCAN_FLOP = re.compile(r"^SDFH")
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 # A DEF orientation and whether it mirrors the macro about its vertical axis.
 MIRRORS_X = {"N": False, "S": True, "FN": True, "FS": False}
 

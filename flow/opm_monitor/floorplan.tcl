@@ -29,6 +29,13 @@ set column_x [list 0.0 \
   [expr {$core_width - 2 * $macro_width - $channel}] \
   [expr {$core_width - $macro_width}]]
 set column_orient {MY R0 MY R0}
+
+# The west edge of the inner R0 column, where its pins are, takes the place between the
+# vertical M3 and M5 tracks (0.144 um repeat) that the outer R0 column has. With a track 1 nm
+# inside that edge the router left 570 spacing faults at the pins.
+set track_repeat [ord::microns_to_dbu 0.144]
+set shift [expr {([ord::microns_to_dbu [lindex $column_x 3]] - [ord::microns_to_dbu [lindex $column_x 1]]) % $track_repeat}]
+lset column_x 1 [expr {[lindex $column_x 1] + [ord::dbu_to_microns $shift]}]
 set macro_rows [expr {floor(($core_top - $core_bottom - 2 * $macro_height) / $row_height)}]
 set macro_bottom [expr {$core_bottom + $macro_rows * $row_height}]
 

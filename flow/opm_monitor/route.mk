@@ -1,0 +1,19 @@
+# The stages from the clock tree on add their settings here, so that the floorplan and the
+# placement, which read config.mk alone, do not run again for them.
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+# CLOCK TREE
+# LVT buffers of one size keep the insertion short. The skew bound leaves room under the
+# sign-off limit on port registers (5% of the period).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew 40
+export PRE_CTS_TCL = $(MONITOR_FLOW)/cts.tcl
+export POST_CTS_TCL = $(MONITOR_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# TIMING REPAIR
+# Hold inside the partition reads a few ps worse in flat timing at the top.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(MONITOR_FLOW)/constraints.tcl
+export MIN_ROUTING_LAYER = M2
