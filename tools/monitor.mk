@@ -67,16 +67,16 @@ DB=$(MONITOR)/place/opm_monitor.odb LIBS='$(MONITOR_SLOW_LIBS)' SDC=constraints/
 endef
 
 # VIEWS FOR THE TOP
-# One session a corner, from the SDC without its driving cells.
+# From the final database, one session a corner, from the SDC without its driving cells.
 define MONITOR_VIEWS
 rm -rf $(MONITOR)/views
 mkdir -p $(MONITOR)/views
 grep -v set_driving_cell constraints/opm_monitor.sdc > $(MONITOR)/views/opm_monitor_views.sdc
-DB=$(MONITOR)/place/opm_monitor.odb LIBS='$(MONITOR_SLOW_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=slow \
+DB=$(MONITOR)/final/opm_monitor.odb LIBS='$(MONITOR_SLOW_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=slow \
   VIEWS=$(MONITOR)/views $(PNR) -exit flow/opm_monitor/write_views.tcl 2>&1 | tee $(MONITOR)/views/slow.log
-DB=$(MONITOR)/place/opm_monitor.odb LIBS='$(MONITOR_FAST_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=fast \
+DB=$(MONITOR)/final/opm_monitor.odb LIBS='$(MONITOR_FAST_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=fast \
   VIEWS=$(MONITOR)/views $(PNR) -exit flow/opm_monitor/write_views.tcl 2>&1 | tee $(MONITOR)/views/fast.log
-DB=$(MONITOR)/place/opm_monitor.odb LIBS='$(MONITOR_TYPICAL_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=typical \
+DB=$(MONITOR)/final/opm_monitor.odb LIBS='$(MONITOR_TYPICAL_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=typical \
   VIEWS=$(MONITOR)/views $(PNR) -exit flow/opm_monitor/write_views.tcl 2>&1 | tee $(MONITOR)/views/typical.log
 endef
 
@@ -114,3 +114,70 @@ $(MONITOR)/stamps/eqcheck_placed: $(MONITOR)/place/opm_monitor.def $(MONITOR)/sy
 $(MONITOR)/eqcheck_placed.pass: $(MONITOR)/stamps/eqcheck_placed
 	$(MONITOR_EQUIV_PLACED)
 	touch $@
+
+# CLOCK TREE, ROUTE AND FINAL
+# These stages read route.mk, which adds their settings to config.mk. Each starts from the
+# database that the stage before saved, so a change reruns only the stages from it on.
+MONITOR_BACKEND_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath flow/opm_monitor/route.mk) WORK_HOME=$(abspath $(MONITOR)/orfs) \
+  DONT_USE_CELLS='$(MONITOR_DONT_USE)'
+MONITOR_LOGS = $(MONITOR)/orfs/logs/asap7/opm_monitor/base
+MONITOR_BACKEND_INPUTS := $(MONITOR_FLOW_INPUTS) flow/opm_monitor/route.mk flow/opm_monitor/constraints.tcl
+
+define MONITOR_CTS
+rm -rf $(MONITOR)/cts
+mkdir -p $(MONITOR)/cts
+cp $(MONITOR)/place/opm_monitor.odb $(MONITOR_RESULTS)/3_place.odb
+$(MONITOR_BACKEND_ORFS) do-cts
+cp $(MONITOR_RESULTS)/4_cts.odb $(MONITOR)/cts/opm_monitor.odb
+cp $(MONITOR_LOGS)/4_1_cts.log $(MONITOR)/cts/
+endef
+
+define MONITOR_ROUTE
+rm -rf $(MONITOR)/route
+mkdir -p $(MONITOR)/route
+cp $(MONITOR)/cts/opm_monitor.odb $(MONITOR_RESULTS)/4_cts.odb
+$(MONITOR_BACKEND_ORFS) do-route
+cp $(MONITOR_RESULTS)/5_route.odb $(MONITOR)/route/opm_monitor.odb
+cp $(MONITOR_LOGS)/5_1_grt.log $(MONITOR_LOGS)/5_2_route.log $(MONITOR)/route/
+endef
+
+define MONITOR_FINAL
+rm -rf $(MONITOR)/final
+mkdir -p $(MONITOR)/final
+cp $(MONITOR)/route/opm_monitor.odb $(MONITOR_RESULTS)/5_route.odb
+$(MONITOR_BACKEND_ORFS) do-finish do-gds
+cp $(MONITOR_RESULTS)/6_final.odb $(MONITOR)/final/opm_monitor.odb
+cp $(MONITOR_RESULTS)/6_final.def $(MONITOR)/final/opm_monitor.def
+cp $(MONITOR_RESULTS)/6_final.gds $(MONITOR)/final/opm_monitor.gds
+cp $(MONITOR_LOGS)/6_report.log $(MONITOR)/final/
+endef
+
+.PHONY: monitor-cts monitor-route monitor-final
+
+monitor-cts: $(MONITOR)/cts/opm_monitor.odb
+
+$(MONITOR)/stamps/cts: $(MONITOR)/place/opm_monitor.def $(MONITOR_BACKEND_INPUTS) \
+  flow/opm_monitor/cts.tcl flow/opm_monitor/post_cts.tcl FORCE
+	$(file >$@.command,$(MONITOR_CTS))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(MONITOR)/cts/opm_monitor.odb: $(MONITOR)/stamps/cts
+	$(MONITOR_CTS)
+
+monitor-route: $(MONITOR)/route/opm_monitor.odb
+
+$(MONITOR)/stamps/route: $(MONITOR)/cts/opm_monitor.odb $(MONITOR_BACKEND_INPUTS) FORCE
+	$(file >$@.command,$(MONITOR_ROUTE))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(MONITOR)/route/opm_monitor.odb: $(MONITOR)/stamps/route
+	$(MONITOR_ROUTE)
+
+monitor-final: $(MONITOR)/final/opm_monitor.def
+
+$(MONITOR)/stamps/final: $(MONITOR)/route/opm_monitor.odb $(MONITOR_BACKEND_INPUTS) FORCE
+	$(file >$@.command,$(MONITOR_FINAL))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(MONITOR)/final/opm_monitor.def: $(MONITOR)/stamps/final
+	$(MONITOR_FINAL)
