@@ -14,6 +14,8 @@ module opm_tb;
   localparam int APB_RESET_CYCLES = 4;
   localparam int APB_TIMEOUT = 300;
   localparam int CORE_IN_RESET_TRIES = 12;
+  localparam int EARLY_WORDS = 80;
+  localparam int REHIT_CYCLES = 12000;
 
   // TOP REGISTERS
   localparam logic [13:0] ID = 14'h000;
@@ -51,7 +53,7 @@ module opm_tb;
   localparam int RESULT_SUMMARY = 8'h80;
   localparam int RESULT_ENERGY = 8'h81;
 
-  typedef enum {TAP_IDLE, TAP_NOISE, TAP_SATURATE, TAP_CROWD, TAP_VECTORS, TAP_BOUNDARY, TAP_EARLY} tap_mode_t;
+  typedef enum {TAP_IDLE, TAP_NOISE, TAP_SATURATE, TAP_CROWD, TAP_VECTORS, TAP_BOUNDARY, TAP_EARLY, TAP_REHIT} tap_mode_t;
   typedef enum {READY_HIGH, READY_MIXED} ready_mode_t;
 
   // PORTS
@@ -241,10 +243,21 @@ module opm_tb;
     return 3 * index + 3;
   endfunction
 
-  // Isolated words on both sides of the first timestamp that adapts, an even point each.
+  // Valid words from timestamp 0 to well past the first one that adapts, point timestamp mod 16.
   function automatic int early_word(longint timestamp);
-    if (!epoch_active || timestamp < IGNORED_WORDS - 4 || timestamp >= IGNORED_WORDS + 4) return -2;
-    return int'(timestamp) - IGNORED_WORDS + 4;
+    if (!epoch_active || timestamp < 0 || timestamp >= EARLY_WORDS) return -2;
+    return int'(timestamp);
+  endfunction
+
+  // All four symbols of an instance go to one counter, so that each hit adds 4. The hit lands on
+  // the saturated counter of point 14 or on one of two rising counters in other banks, chosen at
+  // random, so each word is hit again after 1 to 4 cycles, also once its count passes 16384.
+  function automatic int rehit_point(int monitor);
+    int draw;
+    draw = $urandom_range(31, 0);
+    if (draw < 2) return 14;
+    if (draw < 17) return (11 + 2 * monitor) % POINTS;
+    return (4 + 2 * monitor) % 14;
   endfunction
 
   function automatic tap_word_t next_tap();
@@ -268,17 +281,22 @@ module opm_tb;
     end
     for (int monitor = 0; monitor < MONITORS; monitor++) begin
       bit valid;
+      int target;
       valid = $urandom_range(99, 0) < valid_percent;
+      target = tap_mode == TAP_REHIT ? rehit_point(monitor) : 0;
       for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
         logic [19:0] field;
         if (boundary >= 0) begin
           int point;
-          point = tap_mode == TAP_EARLY ? 2 * boundary : boundary_point(boundary);
+          int pass;
+          point = tap_mode == TAP_EARLY ? boundary % POINTS : boundary_point(boundary);
+          pass = tap_mode == TAP_EARLY ? boundary / POINTS : 0;
           valid = 1;
-          field = {sample(shadow[monitor].grid * ideal_i(point) + 11 - 5 * symbol),
-                   sample(shadow[monitor].grid * ideal_q(point) - 9 + 3 * symbol), 4'(point)};
+          field = {sample(shadow[monitor].grid * ideal_i(point) + 11 - 5 * symbol + 2 * pass),
+                   sample(shadow[monitor].grid * ideal_q(point) - 9 + 3 * symbol - pass), 4'(point)};
         end else if (!valid) field = 20'($urandom);
         else if (tap_mode == TAP_SATURATE) field = {8'sd96, 8'sd32, 4'd14};
+        else if (tap_mode == TAP_REHIT) field = {sample(32 * ideal_i(target)), sample(32 * ideal_q(target)), 4'(target)};
         else if (tap_mode == TAP_CROWD) field = crowd_symbol();
         else field = noise_symbol(shadow[monitor].grid);
         word[80 * monitor + 20 * symbol +: 20] = field;
@@ -937,16 +955,18 @@ module opm_tb;
     end
   endtask
 
-  // TEST: QUEUE OVERFLOW AND COUNTER SATURATION
+  // TEST: QUEUE OVERFLOW, COUNTER SATURATION AND FORWARDING OF HIGH COUNTS
   task automatic test_overflow();
     tap_mode = TAP_IDLE;
     power_up();
     set_alarms(3'b100, 16'h0000, 16'hFFFF, 32'd5);
-    apb_write(WIN_LENGTH, 32'd17000);
-    start_window(17000);
+    apb_write(WIN_LENGTH, 32'd17000 + REHIT_CYCLES);
+    start_window(17000 + REHIT_CYCLES);
     wait_window_running();
     tap_mode = TAP_SATURATE;
     wait_core(16400);
+    tap_mode = TAP_REHIT;
+    wait_core(REHIT_CYCLES);
     tap_mode = TAP_CROWD;
     wait_core(200);
     tap_mode = TAP_IDLE;
@@ -1028,12 +1048,7 @@ module opm_tb;
     end while (error && tries < CORE_IN_RESET_TRIES);
     if (error || (data !== 32'h10 && data !== 32'h01)) fail($sformatf("first STATUS after reset reads %h, error %b", data, error));
     else $display("first STATUS after reset reads %h", data);
-    tap_mode = TAP_IDLE;
-    model.advance_all();
-    for (int point = 0; point < POINTS; point += 2) begin
-      apb_expect(register_address(0, CENTROID_I + point), model.lms_register(0, CENTROID_I + point), "CENTROID_I after the first words");
-      apb_expect(register_address(0, VAR_QQ + point), model.lms_register(0, VAR_QQ + point), "VAR_QQ after the first words");
-    end
+    check_first_words(0, 1);
 
     // TOP
     apb_expect(ID, ID_VALUE, "ID");
@@ -1118,7 +1133,63 @@ module opm_tb;
     apb_expect(register_address(6, 8'h08), 32'h0, "unlisted word");
     apb_expect(register_address(6, 8'h0F), 32'h0, "unlisted word");
     apb_expect(register_address(6, 8'h82), 32'h0, "unlisted word");
+    check_register_writes();
+
+    // FIRST WORDS AFTER LATER CORE RESETS
+    for (int round = 1; round <= 2; round++) begin
+      tap_mode = TAP_EARLY;
+      core_reset_pulse();
+      wait_core_ready(ID, ID_VALUE);
+      check_first_words(3 * round, 0);
+    end
   endtask
+
+  // Waits for the early words of this reset and compares every point's state with the model.
+  task automatic check_first_words(int other, bit variances);
+    wait (epoch_active && edge_index > EARLY_WORDS + 8);
+    tap_mode = TAP_IDLE;
+    model.advance_all();
+    for (int point = 0; point < POINTS; point++) begin
+      apb_expect(register_address(0, CENTROID_I + point), model.lms_register(0, CENTROID_I + point), "CENTROID_I after the first words");
+      if (variances) apb_expect(register_address(0, VAR_QQ + point), model.lms_register(0, VAR_QQ + point), "VAR_QQ after the first words");
+    end
+    if (other != 0) begin
+      for (int point = 0; point < POINTS; point += 7) check_lms(other, point);
+    end
+  endtask
+
+  // Writes every writable register with its own value, then writes the read-only ones, and reads
+  // all back, so that a write that also lands in another register is seen.
+  task automatic check_register_writes();
+    logic [13:0] writable[6] = '{DROP_THRESHOLD, WIN_LENGTH, ALARM_ENABLE, SNR_THRESHOLD, DISP_THRESHOLD, SCRATCH};
+    logic [31:0] written[6] = '{32'hA5C30F96, 32'h13579BDF, 32'h5, 32'h2468, 32'h7531, 32'h6E2D91B4};
+    logic [31:0] width[6] = '{32'hFFFFFFFF, 32'hFFFFFFFF, 32'h7, 32'hFFFF, 32'hFFFF, 32'hFFFFFFFF};
+    logic [13:0] fixed[8] = '{ID, WIN_CONTROL, WIN_STATUS, WIN_COUNT, ALARM_STATUS, LAST_SNR, LAST_DISP, LAST_DROPS};
+    logic [31:0] reset_value[8] = '{ID_VALUE, 0, 0, 0, 0, 0, 0, 0};
+
+    foreach (writable[index]) apb_write(writable[index], written[index]);
+    for (int monitor = 0; monitor < MONITORS; monitor++) begin
+      for (int word = CONTROL; word <= GRID_STEP; word++) write_settings(monitor, word, distinct_setting(monitor, word));
+    end
+    foreach (fixed[index]) apb_write(fixed[index], fixed[index] == WIN_CONTROL ? 32'h0 : 32'h01010101 * (index + 9));
+
+    foreach (writable[index]) apb_expect(writable[index], written[index] & width[index], "written register");
+    foreach (fixed[index]) apb_expect(fixed[index], reset_value[index], "read-only register after writes");
+    for (int monitor = 0; monitor < MONITORS; monitor++) begin
+      for (int word = CONTROL; word <= GRID_STEP; word++)
+        apb_expect(register_address(monitor, word), distinct_setting(monitor, word), "instance setting");
+    end
+  endtask
+
+  // A value of each setting that differs between registers and instances, with no reload.
+  function automatic logic [31:0] distinct_setting(int monitor, int word);
+    case (word)
+      CONTROL: return {20'h0, 4'(monitor + 3), 7'h0, 1'(monitor)};
+      STEP: return {20'h0, 4'(monitor + 5), 4'h0, 4'(monitor + 2)};
+      BIN_WIDTH: return 32'((monitor + 4) % 8);
+      default: return 32'(29 * monitor + 50);
+    endcase
+  endfunction
 
   // TEST: SETTINGS THAT DIFFER BY INSTANCE
   task automatic test_settings();
@@ -1127,6 +1198,8 @@ module opm_tb;
     noise_sigma = 14.0;
     power_up();
 
+    // Grids of 128 and above put the ideal levels outside the centroid range, so the reloaded
+    // centroids and the large displacements saturate.
     pause_tap();
     write_settings(0, STEP, 32'h00000000);
     write_settings(0, BIN_WIDTH, 32'h0);
@@ -1134,12 +1207,14 @@ module opm_tb;
     write_settings(0, CONTROL, 32'h00000F03);
     write_settings(1, STEP, 32'h00000F0F);
     write_settings(1, BIN_WIDTH, 32'h7);
-    write_settings(1, GRID_STEP, 32'd1);
+    write_settings(1, GRID_STEP, 32'd200);
     write_settings(1, CONTROL, 32'h00000F03);
-    write_settings(2, CONTROL, 32'h00000A00);
+    write_settings(2, GRID_STEP, 32'd1);
+    write_settings(2, CONTROL, 32'h00000A02);
     write_settings(3, CONTROL, 32'h00000001);
     write_settings(4, CONTROL, 32'h00000101);
     write_settings(4, STEP, 32'h00000D03);
+    write_settings(4, GRID_STEP, 32'd20);
     write_settings(5, STEP, 32'h00000408);
     write_settings(5, BIN_WIDTH, 32'h3);
     write_settings(5, GRID_STEP, 32'd40);
@@ -1147,7 +1222,7 @@ module opm_tb;
     write_settings(6, GRID_STEP, 32'd0);
     write_settings(7, STEP, 32'h00000C02);
     write_settings(7, BIN_WIDTH, 32'h1);
-    write_settings(7, GRID_STEP, 32'd20);
+    write_settings(7, GRID_STEP, 32'd150);
     write_settings(7, CONTROL, 32'h00000F03);
     resume_tap();
 
