@@ -1,0 +1,36 @@
+# The stages from the clock tree on add their settings here, so that the floorplan and the
+# placement, which read config.mk alone, do not run again for them.
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+# CLOCK TREE
+# One buffer size in LVT keeps the trunk short and even. The partitions' clock pins carry their
+# insertion delay in their views, and the tree builder balances the strip's registers against it.
+# The skew bound is the sign-off window on port registers.
+export CTS_ARGS = -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew 30
+export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(TOP_ROOT)/constraints/opm_top.sdc
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTE
+# M8 and M9 carry the supply mesh alone. Repair at global route is skipped: its estimates read
+# hold on the tap inputs worse than extraction does, and the 2,839 hold buffers that it added
+# there and elsewhere took 60 ps of the tap's stage 1 setup slack at SS.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/constraints.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINAL
+# The SRAMs have no layout, and the partition has none until it is routed.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
+PARTITION_GDS ?= $(TOP_ROOT)/build/opm_monitor/final/opm_monitor.gds
+ifneq ($(wildcard $(PARTITION_GDS)),)
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+else
+export GDS_ALLOW_EMPTY = fake.*|opm_monitor
+endif
