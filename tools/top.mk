@@ -97,3 +97,86 @@ top-ir: $(TOP)/place/opm_top.def
 # EARLY SIGN-OFF
 top-early: $(TOP)/place/opm_top.def
 	$(SIGNOFF) run signoff/opm_top.toml --early $< --out $(BUILD)/signoff/top_early
+
+# CLOCK TREE, ROUTE AND FINAL
+# These stages read route.mk, which adds their settings to config.mk. Each starts from the
+# database that the stage before saved, so a change reruns only the stages from it on.
+TOP_BACKEND_ORFS = $(TOP_PIN) $(ORFS) DESIGN_CONFIG=$(abspath flow/opm_top/route.mk) WORK_HOME=$(abspath $(TOP)/orfs) \
+  PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) TOP_ROUTER_TCL=$(abspath tools/top_router.tcl) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*'
+TOP_LOGS = $(TOP)/orfs/logs/asap7/opm_top/base
+TOP_BACKEND_INPUTS := $(TOP_FLOW_INPUTS) flow/opm_top/route.mk flow/opm_top/constraints.tcl tools/top_router.tcl
+PARTITION_GDS := $(wildcard $(MONITOR)/final/opm_monitor.gds)
+
+.PHONY: top-cts top-route top-final
+
+# Slack, and clock arrivals at the port registers and partition pins, one corner a session.
+TOP_STAGE_REPORT = for corner in slow fast; do \
+  PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) TOP_DB=$(abspath $(TOP)/$(1)/opm_top.odb) TOP_SDC=$(abspath constraints/opm_top.sdc) \
+  TOP_CORNER=$$corner TOP_PARASITICS=$(2) TOP_STAGE=$(1) TOP_REPORTS=$(abspath $(TOP)/reports) \
+  $(TOP_PIN) $(PNR) -threads $(THREADS) -exit flow/opm_top/report_stage.tcl 2>&1 | tee $(TOP)/$(1)/timing_$$corner.log; done
+
+define TOP_CTS
+rm -rf $(TOP)/cts
+mkdir -p $(TOP)/cts $(TOP_RESULTS)
+cp $(TOP)/place/opm_top.odb $(TOP_RESULTS)/3_place.odb
+cp constraints/opm_top.sdc $(TOP_RESULTS)/3_place.sdc
+$(TOP_BACKEND_ORFS) do-cts
+cp $(TOP_RESULTS)/4_cts.odb $(TOP)/cts/opm_top.odb
+cp $(TOP_RESULTS)/4_cts.sdc $(TOP)/cts/opm_top.sdc
+cp $(TOP_LOGS)/4_1_cts.log $(TOP)/cts/
+$(call TOP_STAGE_REPORT,cts,estimated)
+endef
+
+top-cts: $(TOP)/cts/opm_top.odb
+
+$(TOP)/stamps/cts: $(TOP)/place/opm_top.def $(TOP_VIEWS) $(TOP_BACKEND_INPUTS) \
+  flow/opm_top/cts.tcl flow/opm_top/post_cts.tcl flow/opm_top/report_stage.tcl FORCE
+	$(file >$@.command,$(TOP_CTS))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(TOP)/cts/opm_top.odb: $(TOP)/stamps/cts
+	$(TOP_CTS)
+
+define TOP_ROUTE
+rm -rf $(TOP)/route
+mkdir -p $(TOP)/route
+cp $(TOP)/cts/opm_top.odb $(TOP_RESULTS)/4_cts.odb
+cp $(TOP)/cts/opm_top.sdc $(TOP_RESULTS)/4_cts.sdc
+$(TOP_BACKEND_ORFS) do-route
+cp $(TOP_RESULTS)/5_route.odb $(TOP)/route/opm_top.odb
+cp $(TOP_RESULTS)/5_route.sdc $(TOP)/route/opm_top.sdc
+cp $(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_2_route.log $(TOP)/route/
+$(call TOP_STAGE_REPORT,route,extracted)
+endef
+
+top-route: $(TOP)/route/opm_top.odb
+
+$(TOP)/stamps/route: $(TOP)/cts/opm_top.odb $(TOP_BACKEND_INPUTS) flow/opm_top/report_stage.tcl FORCE
+	$(file >$@.command,$(TOP_ROUTE))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(TOP)/route/opm_top.odb: $(TOP)/stamps/route
+	$(TOP_ROUTE)
+
+# The partition's layout is merged into the GDS once it exists.
+define TOP_FINAL
+rm -rf $(TOP)/final
+mkdir -p $(TOP)/final
+cp $(TOP)/route/opm_top.odb $(TOP_RESULTS)/5_route.odb
+cp $(TOP)/route/opm_top.sdc $(TOP_RESULTS)/5_route.sdc
+$(TOP_BACKEND_ORFS) PARTITION_GDS=$(abspath $(PARTITION_GDS)) do-finish do-gds
+cp $(TOP_RESULTS)/6_final.odb $(TOP)/final/opm_top.odb
+cp $(TOP_RESULTS)/6_final.def $(TOP)/final/opm_top.def
+cp $(TOP_RESULTS)/6_final.gds $(TOP)/final/opm_top.gds
+cp $(TOP_LOGS)/6_report.log $(TOP)/final/
+endef
+
+top-final: $(TOP)/final/opm_top.def
+
+$(TOP)/stamps/final: $(TOP)/route/opm_top.odb $(TOP_BACKEND_INPUTS) flow/opm_top/final.tcl $(PARTITION_GDS) FORCE
+	$(file >$@.command,$(TOP_FINAL))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(TOP)/final/opm_top.def: $(TOP)/stamps/final
+	$(TOP_FINAL)
