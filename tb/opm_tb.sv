@@ -15,7 +15,12 @@ module opm_tb;
   localparam int APB_TIMEOUT = 300;
   localparam int CORE_IN_RESET_TRIES = 12;
   localparam int EARLY_WORDS = 80;
-  localparam int REHIT_CYCLES = 12000;
+  localparam int SATURATE_CYCLES = 16400;
+  localparam int CLIMB_CYCLES = 7 * 4100;
+  localparam int LANE_BLOCK = 60;
+  localparam int LANE_CYCLES = 36 * LANE_BLOCK;
+  localparam int REHIT_CYCLES = 4000;
+  localparam int WINDOW_CYCLES = SATURATE_CYCLES + CLIMB_CYCLES + LANE_CYCLES + REHIT_CYCLES + 800;
 
   // TOP REGISTERS
   localparam logic [13:0] ID = 14'h000;
@@ -53,7 +58,7 @@ module opm_tb;
   localparam int RESULT_SUMMARY = 8'h80;
   localparam int RESULT_ENERGY = 8'h81;
 
-  typedef enum {TAP_IDLE, TAP_NOISE, TAP_SATURATE, TAP_CROWD, TAP_VECTORS, TAP_BOUNDARY, TAP_EARLY, TAP_REHIT} tap_mode_t;
+  typedef enum {TAP_IDLE, TAP_NOISE, TAP_SATURATE, TAP_CROWD, TAP_VECTORS, TAP_BOUNDARY, TAP_EARLY, TAP_REHIT, TAP_CLIMB, TAP_LANES} tap_mode_t;
   typedef enum {READY_HIGH, READY_MIXED} ready_mode_t;
 
   // PORTS
@@ -126,6 +131,7 @@ module opm_tb;
   int             valid_percent = 100;
   real            noise_sigma = 6.0;
   tap_word_t      burst[2048];
+  longint         mode_start = 0;
   int             burst_index = 0;
 
   // RESULT STREAM CHECKER
@@ -250,8 +256,8 @@ module opm_tb;
   endfunction
 
   // All four symbols of an instance go to one counter, so that each hit adds 4. The hit lands on
-  // the saturated counter of point 14 or on one of two rising counters in other banks, chosen at
-  // random, so each word is hit again after 1 to 4 cycles, also once its count passes 16384.
+  // the saturated counter of point 14 or on one of two counters in other banks that the climb has
+  // already taken past 16384, chosen at random, so each word is hit again after 1 to 4 cycles.
   function automatic int rehit_point(int monitor);
     int draw;
     draw = $urandom_range(31, 0);
@@ -259,6 +265,59 @@ module opm_tb;
     if (draw < 17) return (11 + 2 * monitor) % POINTS;
     return (4 + 2 * monitor) % 14;
   endfunction
+
+  // High counter of each bank, at the ideal position in lane 0: the saturated point 14 in bank 7,
+  // the even point of the re-hits, else the odd point.
+  function automatic int high_point(int monitor, int bank);
+    int even;
+    even = (4 + 2 * monitor) % 14;
+    if (bank == 7) return 14;
+    if (bank == even / 2) return even;
+    return 2 * bank + 1;
+  endfunction
+
+  function automatic logic [19:0] placed_symbol(int monitor, int point, int lane);
+    return {sample(32 * ideal_i(point)), sample(32 * ideal_q(point) + (lane << shadow[monitor].bin_width)), 4'(point)};
+  endfunction
+
+  // Symbols 1 to 3 each serve a pair of banks. In each bank the high counter A is updated, its word
+  // is left alone for two cycles, a counter B in another lane of the same word is updated, and A
+  // again 1, 2 or 3 cycles later. B then reads the word while A's write reaches the macro, so B
+  // carries the whole word from the write in flight and hands A's count on to A's next update.
+  // Symbol 0 adapts the LMS state, so it stays on the high counters of the idle pair, where its
+  // error is zero and the centroids keep the bins in place.
+  function automatic logic [19:0] lane_symbol(int monitor, int symbol, longint cycle);
+    int block;
+    int gap;
+    int period;
+    int slot;
+    int lane;
+    int first;
+    int bank;
+    bit high;
+    block = int'(cycle / LANE_BLOCK);
+    gap = 1 + block % 3;
+    period = 3 + gap;
+    slot = int'(cycle % LANE_BLOCK) % period;
+    lane = 1 + (int'(cycle % LANE_BLOCK) / period + block) % 3;
+    if (symbol == 0) return placed_symbol(monitor, high_point(monitor, 2 * (block % 4) + int'(cycle % 2)), 0);
+    first = 2 * ((block + symbol) % 4);
+    if (gap == 1) begin
+      bank = first + (slot == 1 || slot == 2);
+      high = slot == 0 || slot == 2;
+    end else begin
+      bank = first + (slot == 1 || slot == 4);
+      high = slot < 2;
+      if (slot == 2 || slot == 5) return placed_symbol(monitor, high_point(monitor, bank) ^ 1, 0);
+    end
+    return placed_symbol(monitor, high_point(monitor, bank), high ? 0 : lane);
+  endfunction
+
+  task automatic start_mode(tap_mode_t mode, int cycles);
+    mode_start = edge_index + 1;
+    tap_mode = mode;
+    wait_core(cycles);
+  endtask
 
   function automatic tap_word_t next_tap();
     tap_word_t word;
@@ -297,6 +356,8 @@ module opm_tb;
         end else if (!valid) field = 20'($urandom);
         else if (tap_mode == TAP_SATURATE) field = {8'sd96, 8'sd32, 4'd14};
         else if (tap_mode == TAP_REHIT) field = {sample(32 * ideal_i(target)), sample(32 * ideal_q(target)), 4'(target)};
+        else if (tap_mode == TAP_CLIMB) field = placed_symbol(monitor, high_point(monitor, int'((edge_index - mode_start) % 7)), 0);
+        else if (tap_mode == TAP_LANES) field = lane_symbol(monitor, symbol, edge_index - mode_start);
         else if (tap_mode == TAP_CROWD) field = crowd_symbol();
         else field = noise_symbol(shadow[monitor].grid);
         word[80 * monitor + 20 * symbol +: 20] = field;
@@ -956,17 +1017,19 @@ module opm_tb;
   endtask
 
   // TEST: QUEUE OVERFLOW, COUNTER SATURATION AND FORWARDING OF HIGH COUNTS
+  // The climb takes the high counters of banks 0 to 6 to 16400, so that the lane pattern and the
+  // re-hits forward counts with bit 14 set.
   task automatic test_overflow();
     tap_mode = TAP_IDLE;
     power_up();
     set_alarms(3'b100, 16'h0000, 16'hFFFF, 32'd5);
-    apb_write(WIN_LENGTH, 32'd17000 + REHIT_CYCLES);
-    start_window(17000 + REHIT_CYCLES);
+    apb_write(WIN_LENGTH, 32'(WINDOW_CYCLES));
+    start_window(WINDOW_CYCLES);
     wait_window_running();
-    tap_mode = TAP_SATURATE;
-    wait_core(16400);
-    tap_mode = TAP_REHIT;
-    wait_core(REHIT_CYCLES);
+    start_mode(TAP_SATURATE, SATURATE_CYCLES);
+    start_mode(TAP_CLIMB, CLIMB_CYCLES);
+    start_mode(TAP_LANES, LANE_CYCLES);
+    start_mode(TAP_REHIT, REHIT_CYCLES);
     tap_mode = TAP_CROWD;
     wait_core(200);
     tap_mode = TAP_IDLE;
