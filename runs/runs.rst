@@ -65,3 +65,25 @@ timing view are estimates.
      - not routed
      - die 604.4 x 300.2
      - top-1-floorplan.rst
+   * - monitor-3
+     - opm_monitor, routed
+     - 5e56780
+     - final, extracted; sign-off in full
+     - +16.9 (sign-off +18.0)
+     - 0
+     - +9.9 at FF (sign-off)
+     - none (3 edges over adjusted capacity with free tracks)
+     - 0
+     - 39,373 cells, 53.8% of the core
+     - monitor-3-route.rst
+   * - top-3
+     - opm_top, routed on the monitor-3 views
+     - cb5335a
+     - final, extracted; sign-off of timing and layout on the run before
+     - +47.1 (sign-off +56.7 on the run before)
+     - 0
+     - +6.9 at FF (sign-off +11.4 on the run before)
+     - none (130 edges over adjusted capacity with free tracks)
+     - 0
+     - 21,420 cells, die 604.4 x 300.2
+     - top-3-route.rst

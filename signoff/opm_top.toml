@@ -1,5 +1,9 @@
 include = ["signoff/opm_top.limits.toml", "flow/opm_top/bumps.toml"]
 design = "designs/opm_top.json"
+patience = 2
+
+[vars]
+monitor_run = "opm_monitor"
 
 [files]
 synth = "build/opm_top/synth/opm_top.v"
@@ -24,6 +28,7 @@ model = ["model/fakeregfile_128x64.sv"]
 name = "opm_monitor"
 lef = "build/opm_monitor/views/opm_monitor.lef"
 gds = "build/opm_monitor/final/opm_monitor.gds"
+report = "build/signoff/$monitor_run/report.json"
 lib = { slow = "build/opm_monitor/views/opm_monitor_slow.lib", typical = "build/opm_monitor/views/opm_monitor_typical.lib", fast = "build/opm_monitor/views/opm_monitor_fast.lib" }
 
 # In functional mode the scan pins keep the shift budget; they carry no functional path.

@@ -1,0 +1,16 @@
+name,figure,value
+opm_monitor,bench_cycles,20586
+opm_monitor,bench_dropped_ppm,8
+opm_monitor,bench_symbols_per_cycle,4
+opm_monitor,cell_area_um2,6355.16
+opm_monitor,core_area_um2,16131.1
+opm_monitor,die_area_um2,16204.8
+opm_monitor,excepted_endpoints,0
+opm_monitor,exceptions,2
+opm_monitor,hold_slack_ns,0.009875
+opm_monitor,period_ns,0.888
+opm_monitor,power_mw,86.8393
+opm_monitor,setup_slack_ns,0.018024
+opm_monitor,synth_cells,35154
+opm_monitor,timed_endpoints,38528
+opm_monitor,wire_length_um,281679
