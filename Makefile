@@ -107,3 +107,19 @@ check-remove-ports-bad:
 	while read -r fault; do grep -qF "$$fault" $(BUILD)/remove_ports_bad/remove_ports.log; done < $(BAD_PORTS)/expected.txt
 
 FORCE:
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each level and our own
+# checks. The partition signs off first, because the top's levels check reads its report.
+.PHONY: signoff signoff-monitor signoff-top own-checks
+signoff: signoff-monitor signoff-top own-checks
+
+signoff-monitor: monitor-final monitor-views
+	$(SIGNOFF) run signoff/opm_monitor.toml -j 8
+
+signoff-top: signoff-monitor top-final
+	$(SIGNOFF) run signoff/opm_top.toml -j 8
+
+own-checks: monitor-final top-final
+	$(MAKE) check-floorplan check-floorplan-bad check-remove-ports-bad monitor-eqcheck-placed \
+	  check-scan-monitor check-scan-monitor-bad check-scan-top check-scan-top-bad check-reset-x check-reset-x-bad top-ir
