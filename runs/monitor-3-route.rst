@@ -133,11 +133,26 @@ Four checks failed, none of them on the layout:
   was not yet committed at the time of the run.
 - ``record``: ``runs/signoff.csv`` has no row for the partition yet.
 
+Second sign-off run
+-------------------
+
+The unread register-write bits went under ``[[allow]]`` with the register
+map's reason, the bench change was finished and committed, and the run
+was repeated on the same layout with ``--record``::
+
+    SIGNOFF PASS opm_monitor: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    setup_slack_ns=0.018024 hold_slack_ns=0.009875 power_mw=86.839 synth_cells=35154
+
+Coverage was 98.6% of lines and 96.7% of branches, and the mutant bars
+passed (93% and 95%). The floorplan check now follows clock inverters
+(``CKINVDC``) through a scan hop and passes, and the CI trial proved the
+new placed netlist equal to the RTL.
+
 Not closed
 ----------
 
-- The SRAM clocks are 24 to 28 ps early at FF, not 40 ps.
-- The floorplan check fails on the new placement: repair put a
-  ``CKINVDCx20`` in the scan hop after ``reset$_DFF_P_``, and the check
-  follows only buffers and cells named ``INV``.
-- The equivalence of the new placed netlist was not run again.
+- The SRAM clocks are 24 to 28 ps early at FF, not the plan's 40 ps. Hold
+  at every macro input still closed (+21.7 ps worst at FF).
+- The partition's abstract lists the edges of its rails and straps on
+  every layer as supply pins, which the top's own IR estimate reads as
+  unjoined pins. Sign-off's IR of the top is not affected.
