@@ -122,4 +122,13 @@ signoff-top: signoff-monitor top-final
 
 own-checks: monitor-final top-final
 	$(MAKE) check-floorplan check-floorplan-bad check-remove-ports-bad monitor-eqcheck-placed \
-	  check-scan-monitor check-scan-monitor-bad check-scan-top check-scan-top-bad check-reset-x check-reset-x-bad top-ir
+	  check-scan-monitor check-scan-monitor-bad check-scan-top check-scan-top-bad check-reset-x check-reset-x-bad \
+	  check-vt-share check-vt-share-bad top-ir
+
+# The SLVT share of each level, and of the whole block with its eight partitions.
+.PHONY: check-vt-share check-vt-share-bad
+check-vt-share: monitor-final top-final
+	python3 scripts/vt_share.py --copies $(MONITOR)/final/opm_monitor.def=8 --copies $(BUILD)/opm_top/final/opm_top.def=1
+
+check-vt-share-bad:
+	! python3 scripts/vt_share.py --copies tests/cases/vt_share_bad/block.def=1
