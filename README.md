@@ -14,29 +14,43 @@ valid/ready port.
 
 The picture is the placed top of run top-2 (commit 1640d12).
 
-The design is **not signed off**. The partition and the top are placed at
-full size; clock tree, routing, the full sign-off run and stepping B are
-open.
+The partition `opm_monitor` is signed off: `signoff run
+signoff/opm_monitor.toml` gave SIGNOFF PASS on its routed layout (run
+monitor-3, commit 5e56780). The top `opm_top` is routed (run top-3); its
+full sign-off is listed below with what is still open. Stepping B, the
+ECO, is not started. The block as a whole is therefore **not signed off**.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 888 ps, WNS >= 0 | partition +21.3 ps, top +47.9 ps, placed with ideal clocks | monitor-2, top-2 (1640d12) |
-| hold at SS and FF | >= 0 | top +23.6 ps at placement; the partition's hold is not read yet | top-2 |
-| tap input delay | 400 ps | stage 1 slack +312.5 ps (stepping B needs 85 ps of it) | top-2 |
-| result stream delays | 355 ps in and out | +76.3 ps in, +77.6 ps out | top-2 |
-| APB delays | 4.0 ns | constrained; early sign-off passes | top-2 |
-| SLVT share | at most 32% of cells | partition 3.6%, top 0% at synthesis | monitor-2, top-2 |
-| partition utilization | 52% | 51.9% | monitor-2 |
-| channels between partitions | at most 12 um | 11.8 um between columns, 10.3 um between rows | top-2 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | top estimate 2.16% VDD, 1.02% VSS; partition not run | top-2 |
+| core clock, setup at SS | 888 ps, slack >= 0 | partition +18.0 ps (sign-off); top +47.1 ps (flow, extracted) | monitor-3, top-3 |
+| hold at SS and FF | slack >= 0 | partition +9.9 ps at FF (sign-off); top +6.9 ps at FF (flow) | monitor-3, top-3 |
+| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels; sign-off's sdc check passes | monitor-3 |
+| tap input delay | 400 ps | tap stage 1 setup slack +306.6 ps placed; stepping B needs 85 ps | top-3 |
+| result stream delays | 355 ps in and out | +99.8 ps in, +157.1 ps out | top-3 |
+| APB delays | 4.0 ns | constrained; early sign-off passes | top-3 |
+| SLVT share | at most 32% of cells | partition 3.2%, top 0.0%, whole block 3.0% (`make check-vt-share`) | monitor-3, top-3 |
+| partition utilization | 52% | 52.0% placed, 53.8% routed | monitor-3 |
+| channels between partitions | at most 12 um | 11.8 um between columns, 10.3 um between rows | top-3 |
+| static IR drop | 3%: 0.6% partition, 2.4% top | partition 0.44% (sign-off); top 0.49% in the sign-off of timing and layout | monitor-3, top-3 |
+| layers | partitions to M6, top to M7, M8 and M9 power | as set in the flow; sign-off routing check passes at the partition | monitor-3 |
 | throughput | 4 symbols per cycle, under 1 in 1,000 dropped | 4.000 symbols per cycle, 8 ppm dropped | bench run workload |
-| cells | 24,000 per instance, 12,000 top (estimates) | 35,162 per instance, 11,688 top, at synthesis | monitor-2, top-2 |
+| cells | 24,000 per instance, 12,000 top (estimates) | 35,154 per instance, 11,688 top, at synthesis | monitor-3, top-2 |
 
-Timing figures are from placement with ideal clocks; they rest on the
-SRAM's typical-only timing view with a 10% derate, so they are estimates.
-The run records in `runs/` give the paths and the causes.
+Figures rest on the SRAM's typical-only timing view with a 10% derate, so
+they are estimates. The run records in `runs/` give the paths and causes,
+and `runs/signoff.csv` the recorded sign-off figures.
+
+Open items, each also in `signoff/pending` where sign-off fails on it:
+
+- the top's full sign-off (see `runs/top-3-route.rst`);
+- the SRAM clocks are 24 to 28 ps early at FF, not the planned 40 ps (hold
+  closes with buffers);
+- stepping B (ECO) is not started;
+- the own checks of flat timing across the hierarchy, clock skew and
+  insertion across levels, and the stepping A pin order are not yet in
+  `make signoff`.
 
 ## Layout of the repository
 
@@ -64,9 +78,9 @@ SIGNOFF PASS counts as signed off.
 
 ## Use
 
-    make ci                # the test command: model tests, sign-off of RTL and bench, partition to placement, checks
-    make monitor-place     # partition: synthesis, floorplan, placement
-    make top-place         # top on the partition's views
-    make top-ir            # static IR estimate of the top grid
+    make ci                # the test command: model tests, sign-off of RTL, bench and mutants, partition to placement, checks
+    make monitor-final     # partition: synthesis to routed database, DEF and GDS
+    make top-final         # top on the partition's views, to GDS with the partition merged
+    make signoff           # every level to GDS, the sign-off command on each, then the project's own checks
 
 `build/` holds every result and is rebuilt from committed files.
