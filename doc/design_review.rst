@@ -74,8 +74,8 @@ cases R2-1 to R2-4 at the end.
      - high
      - Products registered at edge 2, steps at edge 3, covariance written
        at edge 4.
-     - Placed timing of the partition at SS (runs monitor-1 and
-       monitor-2).
+     - Placed timing (runs monitor-1 and monitor-2) and the partition's
+       sign-off at SS (run monitor-3, +18.0 ps).
    * - DR-8
      - Select, subtract, shift and clamp in one cycle took about 800 ps,
        and splitting it moved the use of an update past 5 cycles.
@@ -92,7 +92,8 @@ cases R2-1 to R2-4 at the end.
      - Bumps of each rail at 40 um, each as several source points on the
        straps under its pad; the 3% split 0.6% partition, 2.4% top.
      - IR estimate of the top grid (runs top-1 and top-2); sign-off IR
-       is not run yet.
+       of the routed top, 0.49% (run top-3), and of the partition, 0.44%
+       (run monitor-3).
    * - DR-10
      - A 12-bit APB address cannot hold eight instances and the top's
        registers.
@@ -106,7 +107,9 @@ cases R2-1 to R2-4 at the end.
      - medium
      - SRAM clock pins on the register tree about 40 ps early at FF; room
        for hold buffers in the bank channels.
-     - Hold at FF after the clock tree; not run yet.
+     - Run monitor-3: hold at every macro input closes at FF (+21.7 ps
+       worst, 506 buffers), but the SRAM clocks are 24 to 28 ps early,
+       not 40 ps.
    * - DR-12
      - A registered ``scan_en`` reaches the flops one edge late.
      - medium
