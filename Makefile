@@ -123,7 +123,8 @@ signoff-top: signoff-monitor top-final
 own-checks: monitor-final top-final
 	$(MAKE) check-floorplan check-floorplan-bad check-remove-ports-bad monitor-eqcheck-placed \
 	  check-scan-monitor check-scan-monitor-bad check-scan-top check-scan-top-bad check-reset-x check-reset-x-bad \
-	  check-vt-share check-vt-share-bad top-ir
+	  check-vt-share check-vt-share-bad top-ir check-flat-timing check-flat-timing-bad \
+	  check-top-floorplan check-top-floorplan-bad
 
 # The SLVT share of each level, and of the whole block with its eight partitions.
 .PHONY: check-vt-share check-vt-share-bad
@@ -132,3 +133,18 @@ check-vt-share: monitor-final top-final
 
 check-vt-share-bad:
 	! python3 scripts/vt_share.py --copies tests/cases/vt_share_bad/block.def=1
+
+# The top's layout against its floorplan and the pin order of stepping A.
+.PHONY: check-top-floorplan check-top-floorplan-bad
+TOP_FLOORPLAN_CHECK = python3 scripts/check_top_floorplan.py --pins flow/opm_top/pins_a.csv \
+  --lef $(PARTITION_VIEWS)/opm_monitor.lef
+
+check-top-floorplan: top-final
+	$(TOP_FLOORPLAN_CHECK) --def $(TOP)/final/opm_top.def
+
+# The bad copy has tap_data[85] and tap_data[92] swapped, and u_monitor_2 4 um east of its column.
+BAD_TOP_FLOORPLAN := tests/cases/top_floorplan_bad
+check-top-floorplan-bad:
+	mkdir -p $(BUILD)
+	! $(TOP_FLOORPLAN_CHECK) --def $(BAD_TOP_FLOORPLAN)/opm_top.def > $(BUILD)/check_top_floorplan_bad.log
+	while read -r fault; do grep -qF "$$fault" $(BUILD)/check_top_floorplan_bad.log; done < $(BAD_TOP_FLOORPLAN)/expected.txt
