@@ -15,7 +15,7 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
   monitor-early check-floorplan check-floorplan-bad check-remove-ports-bad FORCE
 
 # Continuous integration: every step runs, and the summary counts them.
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	SIGNOFF_CHECKS=$(SIGNOFF_CHECKS) scripts/ci.sh
 
