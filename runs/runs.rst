@@ -87,3 +87,25 @@ timing view are estimates.
      - 0
      - 21,420 cells, die 604.4 x 300.2
      - top-3-route.rst
+
+Outlines at RTL freeze
+----------------------
+
+The RTL froze at commit 0629c22. The outlines measured then (runs
+monitor-3 and top-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Die area (um^2)
+   * - ``opm_monitor``
+     - 136.404
+     - 118.800
+     - 16,204.8
+   * - ``opm_top``
+     - 604.368
+     - 300.240
+     - 181,455.4
