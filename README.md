@@ -10,22 +10,28 @@ per-point and aggregate SNR and the centroid displacement. The shared top
 registers, raises alarms and streams results and histograms on a 64-bit
 valid/ready port.
 
-![Placed top: eight partitions in two rows, the top logic in the south strip](doc/images/opm_top_placed.png)
+![Routed top: eight partitions in two rows, the top logic in the south strip](doc/images/opm_top_routed.png)
 
-The picture is the placed top of run top-2 (commit 1640d12).
+The picture is the routed top of run top-3 (commit cb5335a); the routed
+partition is in `doc/images/opm_monitor_routed.png`.
 
 The partition `opm_monitor` is signed off: `signoff run
 signoff/opm_monitor.toml` gave SIGNOFF PASS on its routed layout (run
-monitor-3, commit 5e56780). The top `opm_top` is routed (run top-3); its
-full sign-off is listed below with what is still open. Stepping B, the
-ECO, is not started. The block as a whole is therefore **not signed off**.
+monitor-3, commit 5e56780). The top `opm_top` is routed (run top-3) and its
+full sign-off passes every check but one LVS item, the n-well taps, which
+stands open in `signoff/pending` as a fault of the command (see below).
+Stepping B, the ECO, is not started. The block as a whole is therefore
+**not signed off**.
+
+RTL freeze: commit 0629c22. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 888 ps, slack >= 0 | partition +18.0 ps (sign-off); top +47.1 ps (flow, extracted) | monitor-3, top-3 |
-| hold at SS and FF | slack >= 0 | partition +9.9 ps at FF (sign-off); top +6.9 ps at FF (flow) | monitor-3, top-3 |
+| core clock, setup at SS | 888 ps, slack >= 0 | partition +18.0 ps, top +49.9 ps (sign-off); flat across levels +19.3 ps | monitor-3, top-3 |
+| hold at SS and FF | slack >= 0 | partition +9.9 ps, top +4.5 ps at FF (sign-off); flat across levels +3.0 ps at FF | monitor-3, top-3 |
 | uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels; sign-off's sdc check passes | monitor-3 |
 | tap input delay | 400 ps | tap stage 1 setup slack +306.6 ps placed; stepping B needs 85 ps | top-3 |
 | result stream delays | 355 ps in and out | +99.8 ps in, +157.1 ps out | top-3 |
@@ -33,7 +39,7 @@ ECO, is not started. The block as a whole is therefore **not signed off**.
 | SLVT share | at most 32% of cells | partition 3.2%, top 0.0%, whole block 3.0% (`make check-vt-share`) | monitor-3, top-3 |
 | partition utilization | 52% | 52.0% placed, 53.8% routed | monitor-3 |
 | channels between partitions | at most 12 um | 11.8 um between columns, 10.3 um between rows | top-3 |
-| static IR drop | 3%: 0.6% partition, 2.4% top | partition 0.44% (sign-off); top 0.49% in the sign-off of timing and layout | monitor-3, top-3 |
+| static IR drop | 3%: 0.6% partition, 2.4% top | partition 0.44%, top 0.49% (sign-off) | monitor-3, top-3 |
 | layers | partitions to M6, top to M7, M8 and M9 power | as set in the flow; sign-off routing check passes at the partition | monitor-3 |
 | throughput | 4 symbols per cycle, under 1 in 1,000 dropped | 4.000 symbols per cycle, 8 ppm dropped | bench run workload |
 | cells | 24,000 per instance, 12,000 top (estimates) | 35,154 per instance, 11,688 top, at synthesis | monitor-3, top-2 |
@@ -44,13 +50,14 @@ and `runs/signoff.csv` the recorded sign-off figures.
 
 Open items, each also in `signoff/pending` where sign-off fails on it:
 
-- the top's full sign-off (see `runs/top-3-route.rst`);
+- the top's n-well tap item of LVS (`signoff/pending`);
 - the SRAM clocks are 24 to 28 ps early at FF, not the planned 40 ps (hold
   closes with buffers);
 - stepping B (ECO) is not started;
-- the own checks of flat timing across the hierarchy, clock skew and
-  insertion across levels, and the stepping A pin order are not yet in
-  `make signoff`.
+- clock skew and insertion across levels have no check of their own yet;
+  the top's clocks check and the flat timing cover part of it;
+- the SRAM's timing view is typical only, so every slack above is an
+  estimate.
 
 ## Layout of the repository
 
