@@ -14,3 +14,20 @@ opm_monitor,setup_slack_ns,0.018024
 opm_monitor,synth_cells,35154
 opm_monitor,timed_endpoints,38528
 opm_monitor,wire_length_um,281679
+opm_top,bench_cycles,20586
+opm_top,bench_dropped_ppm,8
+opm_top,bench_symbols_per_cycle,4
+opm_top,cell_area_um2,3101.12
+opm_top,core_area_um2,181455
+opm_top,die_area_um2,181455
+opm_top,excepted_endpoints,472
+opm_top,exceptions,18
+opm_top,hold_slack_ns,0.004536
+opm_top,max_delays_ns,0.888
+opm_top,multicycles,23
+opm_top,period_ns,0.888
+opm_top,power_mw,710.491
+opm_top,setup_slack_ns,0.049937
+opm_top,synth_cells,11680
+opm_top,timed_endpoints,20098
+opm_top,wire_length_um,551915

@@ -160,3 +160,24 @@ Open
   partition's own pass.
 - The grid was not changed, and our IR figure still rests on the
   partition's abstract as it stands.
+
+Full sign-off
+-------------
+
+A full run of the sign-off command on the final top (with the partition's
+passing report) took 80 minutes, 68 of them in DRC::
+
+    SIGNOFF FAIL opm_top (not signed off): 27 passed; failed: structure, lvs
+    setup_slack_ns=0.049937 power_mw=710.49 synth_cells=11680
+
+- ``structure``: ``apb_paddr[1:0]`` are unread, as the register map says
+  (byte address bits of word registers). They now stand under
+  ``[[allow]]``, and the structure check passes on its own.
+- ``lvs``, item ``wells``: 3656 n-wells reported without a tap. The five
+  listed lie at x = 524.421 um, the middle of ``u_monitor_7``, whose GDS is
+  merged whole and whose own sign-off passes the same item on the same
+  GDS. The check traces the partitions to their pins only. The item is
+  open in ``signoff/pending`` as a fault of the command.
+
+Slack, clocks, electrical, routing, DRC, IR (0.49%), levels, gatesim,
+coverage and mutants passed. The excerpt is in ``signoff-opm_top.txt``.
