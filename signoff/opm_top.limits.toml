@@ -62,3 +62,7 @@ max = 999
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 181500

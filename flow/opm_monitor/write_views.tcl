@@ -12,5 +12,5 @@ set_propagated_clock [all_clocks]
 set corner $::env(CORNER)
 write_timing_model -library_name opm_monitor_$corner $::env(VIEWS)/opm_monitor_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/opm_monitor.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/opm_monitor_all_layers.lef
 }

@@ -14,6 +14,8 @@ export SDC_FILE = $(TOP_ROOT)/constraints/opm_top.sdc
 # LIBRARIES
 # The partitions are hardened blocks, each with its abstract and a view for each corner.
 export ASAP7_USE_VT = LVT RVT
+# The partitions are tapped with the RVT tap, and the well check counts one tap master.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/opm_monitor.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/opm_monitor_slow.lib
