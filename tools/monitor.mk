@@ -74,6 +74,8 @@ mkdir -p $(MONITOR)/views
 grep -v set_driving_cell constraints/opm_monitor.sdc > $(MONITOR)/views/opm_monitor_views.sdc
 DB=$(MONITOR)/final/opm_monitor.odb LIBS='$(MONITOR_SLOW_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=slow \
   VIEWS=$(MONITOR)/views $(PNR) -exit flow/opm_monitor/write_views.tcl 2>&1 | tee $(MONITOR)/views/slow.log
+python3 scripts/abstract_supply_pins.py --layer M6 $(MONITOR)/views/opm_monitor_all_layers.lef \
+  $(MONITOR)/views/opm_monitor.lef | tee $(MONITOR)/views/supply_pins.log
 DB=$(MONITOR)/final/opm_monitor.odb LIBS='$(MONITOR_FAST_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=fast \
   VIEWS=$(MONITOR)/views $(PNR) -exit flow/opm_monitor/write_views.tcl 2>&1 | tee $(MONITOR)/views/fast.log
 DB=$(MONITOR)/final/opm_monitor.odb LIBS='$(MONITOR_TYPICAL_LIBS)' SDC=$(MONITOR)/views/opm_monitor_views.sdc CORNER=typical \
@@ -104,7 +106,7 @@ sed -e 's|@LIBS@|$(MONITOR_EQUIV_LIST)|' -e 's|@THREADS@|$(THREADS)|' -e '$$a co
 cd $(MONITOR_EQUIV_PLACED_DIR) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.log
 endef
 
-monitor-eqcheck-placed: $(MONITOR)/eqcheck_placed.pass
+monitor-equivalence-placed: $(MONITOR)/eqcheck_placed.pass
 
 $(MONITOR)/stamps/eqcheck_placed: $(MONITOR)/place/opm_monitor.def $(MONITOR)/synth/opm_monitor.v $(MONITOR_RTL) \
   flow/opm_monitor/write_netlist.tcl scripts/remove_ports.py tools/eqcheck_monitor.yaml FORCE
@@ -181,3 +183,16 @@ $(MONITOR)/stamps/final: $(MONITOR)/route/opm_monitor.odb $(MONITOR_BACKEND_INPU
 
 $(MONITOR)/final/opm_monitor.def: $(MONITOR)/stamps/final
 	$(MONITOR_FINAL)
+
+.PHONY: monitor-equivalence monitor-equivalence-placed
+
+# MONITOR EQUIVALENCE
+monitor-equivalence: $(MONITOR)/eqcheck.pass
+
+$(MONITOR)/stamps/eqcheck: $(MONITOR)/synth/opm_monitor.v tools/eqcheck_monitor.yaml FORCE
+	$(file >$@.command,$(MONITOR_EQUIV))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(MONITOR)/eqcheck.pass: $(MONITOR)/stamps/eqcheck
+	$(MONITOR_EQUIV)
+	touch $@
