@@ -11,7 +11,7 @@ $(shell mkdir -p $(MONITOR)/stamps)
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
-.PHONY: ci monitor-synth monitor-eqcheck monitor-eqcheck-placed monitor-floorplan monitor-place monitor-views \
+.PHONY: ci monitor-synth monitor-equivalence monitor-equivalence-placed monitor-floorplan monitor-place monitor-views \
   monitor-early check-floorplan check-floorplan-bad check-remove-ports-bad FORCE
 
 # Continuous integration: every step runs, and the summary counts them.
@@ -32,17 +32,6 @@ $(MONITOR)/stamps/synth: $(MONITOR_RTL) tools/synth_monitor.tcl constraints/opm_
 
 $(MONITOR)/synth/opm_monitor.v: $(MONITOR)/stamps/synth
 	$(MONITOR_SYNTH)
-
-# MONITOR EQUIVALENCE
-monitor-eqcheck: $(MONITOR)/eqcheck.pass
-
-$(MONITOR)/stamps/eqcheck: $(MONITOR)/synth/opm_monitor.v tools/eqcheck_monitor.yaml FORCE
-	$(file >$@.command,$(MONITOR_EQUIV))
-	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
-
-$(MONITOR)/eqcheck.pass: $(MONITOR)/stamps/eqcheck
-	$(MONITOR_EQUIV)
-	touch $@
 
 # MONITOR FLOORPLAN
 MONITOR_FLOW_INPUTS := flow/opm_monitor/config.mk constraints/opm_monitor.sdc \
@@ -73,7 +62,7 @@ $(MONITOR)/place/opm_monitor.def: $(MONITOR)/stamps/place
 monitor-views: $(MONITOR)/views/opm_monitor.lef
 
 $(MONITOR)/stamps/views: $(MONITOR)/final/opm_monitor.def constraints/opm_monitor.sdc \
-  flow/opm_monitor/write_views.tcl FORCE
+  flow/opm_monitor/write_views.tcl scripts/abstract_supply_pins.py FORCE
 	$(file >$@.command,$(MONITOR_VIEWS))
 	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
 
@@ -121,7 +110,7 @@ signoff-top: signoff-monitor top-final
 	$(SIGNOFF) run signoff/opm_top.toml -j 8
 
 own-checks: monitor-final top-final
-	$(MAKE) check-floorplan check-floorplan-bad check-remove-ports-bad monitor-eqcheck-placed \
+	$(MAKE) check-floorplan check-floorplan-bad check-remove-ports-bad monitor-equivalence-placed \
 	  check-scan-monitor check-scan-monitor-bad check-scan-top check-scan-top-bad check-reset-x check-reset-x-bad \
 	  check-vt-share check-vt-share-bad top-ir check-flat-timing check-flat-timing-bad \
 	  check-top-floorplan check-top-floorplan-bad

@@ -40,8 +40,8 @@ step signoff-monitor signoff_step "$log_dir/signoff_monitor.txt" signoff/opm_mon
 step monitor-place make monitor-place
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
-step monitor-eqcheck make monitor-eqcheck
-step monitor-eqcheck-placed make monitor-eqcheck-placed
+step monitor-equivalence make monitor-equivalence
+step monitor-equivalence-placed make monitor-equivalence-placed
 step check-remove-ports-bad make check-remove-ports-bad
 step monitor-early make monitor-early
 step top-early make top-early
