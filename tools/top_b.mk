@@ -1,0 +1,42 @@
+# STEPPING B
+# An ECO on stepping A's routed top: the result pins move to the west end of the south edge and
+# the paths to them are repaired and routed again. The flow's final report and GDS merge then run
+# on the result, in a work folder of its own.
+TOP_B := $(BUILD)/opm_top_b
+TOP_B_RESULTS = $(TOP_B)/orfs/results/asap7/opm_top/base
+TOP_B_LOGS = $(TOP_B)/orfs/logs/asap7/opm_top/base
+TOP_B_ORFS = $(TOP_PIN) $(ORFS) DESIGN_CONFIG=$(abspath flow/opm_top/route.mk) WORK_HOME=$(abspath $(TOP_B)/orfs) \
+  PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) TOP_ROUTER_TCL=$(abspath tools/top_router.tcl) \
+  TOP_SDC=$(abspath constraints/opm_top_b.sdc)
+TOP_B_FLOW_LIST = $(shell $(TOP_B_ORFS) print-$(1) | sed 's/^$(1): //')
+
+.PHONY: top-b-pins top-b
+
+# The pin-order file is made from stepping A's.
+top-b-pins:
+	tclsh eco/pin_order_b.tcl flow/opm_top/pins_a.csv > eco/pins_b.csv
+
+define TOP_B_ECO
+rm -rf $(TOP_B)
+mkdir -p $(TOP_B_RESULTS) $(TOP_B)/eco $(TOP_B)/final
+ECO_START=$(TOP)/final/opm_top.odb ECO_PINS=eco/pins_b.csv ECO_SDC=constraints/opm_top_b.sdc \
+  ECO_SLOW_LIBS='$(call TOP_B_FLOW_LIST,SLOW_LIB_FILES)' ECO_FAST_LIBS='$(call TOP_B_FLOW_LIST,FAST_LIB_FILES)' \
+  ECO_FILL_CELLS='$(call TOP_B_FLOW_LIST,FILL_CELLS)' ECO_RCX_RULES='$(call TOP_B_FLOW_LIST,RCX_RULES)' \
+  ECO_REPORTS=$(TOP_B)/eco ECO_RESULT_DB=$(TOP_B_RESULTS)/6_1_fill.odb ECO_RESULT_SDC=$(TOP_B_RESULTS)/6_1_fill.sdc \
+  TOP_ROUTER_TCL=tools/top_router.tcl $(TOP_PIN) $(PNR) -threads $(THREADS) -exit eco/opm_top_b.tcl 2>&1 | tee $(TOP_B)/eco/eco.log
+$(TOP_B_ORFS) PARTITION_GDS=$(abspath $(PARTITION_GDS)) do-6_report do-gds
+cp $(TOP_B_RESULTS)/6_final.odb $(TOP_B)/final/opm_top.odb
+cp $(TOP_B_RESULTS)/6_final.def $(TOP_B)/final/opm_top.def
+cp $(TOP_B_RESULTS)/6_final.gds $(TOP_B)/final/opm_top.gds
+cp $(TOP_B_LOGS)/6_report.log $(TOP_B)/final/
+endef
+
+top-b: $(TOP_B)/final/opm_top.def
+
+$(TOP)/stamps/top_b: $(TOP)/final/opm_top.def eco/opm_top_b.tcl eco/pins_b.csv constraints/opm_top_b.sdc \
+  constraints/opm_top.sdc tools/top_router.tcl $(PARTITION_GDS) FORCE
+	$(file >$@.command,$(TOP_B_ECO))
+	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
+
+$(TOP_B)/final/opm_top.def: $(TOP)/stamps/top_b
+	$(TOP_B_ECO)
