@@ -98,16 +98,20 @@ check-remove-ports-bad:
 FORCE:
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on each level and our own
-# checks. The partition signs off first, because the top's levels check reads its report.
-.PHONY: signoff signoff-monitor signoff-top own-checks
-signoff: signoff-monitor signoff-top own-checks
+# Every level from a clean checkout to GDS, stepping B's ECO included, then the sign-off command on
+# each level and our own checks. The partition signs off first, because the top's levels check
+# reads its report.
+.PHONY: signoff signoff-monitor signoff-top signoff-top-b own-checks own-checks-b
+signoff: signoff-monitor signoff-top signoff-top-b own-checks own-checks-b
 
 signoff-monitor: monitor-final monitor-views
 	$(SIGNOFF) run signoff/opm_monitor.toml -j 8
 
 signoff-top: signoff-monitor top-final
 	$(SIGNOFF) run signoff/opm_top.toml -j 8
+
+signoff-top-b: signoff-monitor top-b
+	$(SIGNOFF) run signoff/opm_top_b.toml -j 8
 
 own-checks: monitor-final top-final
 	$(MAKE) check-floorplan check-floorplan-bad check-remove-ports-bad monitor-equivalence-placed \
@@ -137,3 +141,34 @@ check-top-floorplan-bad:
 	mkdir -p $(BUILD)
 	! $(TOP_FLOORPLAN_CHECK) --def $(BAD_TOP_FLOORPLAN)/opm_top.def > $(BUILD)/check_top_floorplan_bad.log
 	while read -r fault; do grep -qF "$$fault" $(BUILD)/check_top_floorplan_bad.log; done < $(BAD_TOP_FLOORPLAN)/expected.txt
+
+# STEPPING B
+# Its pin order against stepping A's layout, and the count of instances that the ECO disturbed.
+.PHONY: check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad
+own-checks-b: top-b
+	$(MAKE) check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad
+
+TOP_B_FLOORPLAN_CHECK := python3 scripts/check_top_floorplan.py --pins eco/pins_b.csv --stepping b \
+  --lef $(PARTITION_VIEWS)/opm_monitor.lef
+
+check-top-b-floorplan: top-b
+	$(TOP_B_FLOORPLAN_CHECK) --reference-def $(TOP)/final/opm_top.def --def $(BUILD)/opm_top_b/final/opm_top.def
+
+# The bad copy is stepping A's bad case with the result pins moved as in stepping B, and
+# result_data[10] and [11] swapped, result_data[63] past the free 40 um and tap_data[3] one track off.
+BAD_TOP_B_FLOORPLAN := tests/cases/top_b_floorplan_bad
+check-top-b-floorplan-bad:
+	mkdir -p $(BUILD)
+	! $(TOP_B_FLOORPLAN_CHECK) --reference-def $(BAD_TOP_FLOORPLAN)/opm_top.def --def $(BAD_TOP_B_FLOORPLAN)/opm_top.def \
+	  > $(BUILD)/check_top_b_floorplan_bad.log
+	while read -r fault; do grep -qF "$$fault" $(BUILD)/check_top_b_floorplan_bad.log; done < $(BAD_TOP_B_FLOORPLAN)/expected.txt
+
+check-eco-count: top-b
+	python3 scripts/eco_count.py --start $(TOP)/final/opm_top.def --final $(BUILD)/opm_top_b/final/opm_top.def \
+	  | tee $(BUILD)/opm_top_b/eco_count.txt
+
+BAD_ECO_COUNT := tests/cases/eco_count_bad
+check-eco-count-bad:
+	mkdir -p $(BUILD)
+	! python3 scripts/eco_count.py --start $(BAD_ECO_COUNT)/start.def --final $(BAD_ECO_COUNT)/final.def > $(BUILD)/check_eco_count_bad.log
+	while read -r fault; do grep -qF "$$fault" $(BUILD)/check_eco_count_bad.log; done < $(BAD_ECO_COUNT)/expected.txt

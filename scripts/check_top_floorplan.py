@@ -131,15 +131,19 @@ def planned_tap_order():
     return order
 
 
-def check_plan(planned, faults):
+def check_plan(planned, stepping, faults):
     """Holds the pin-order file itself to the floorplan's rules."""
     south = [port for port, edge in planned if edge == "south"]
     west = [port for port, edge in planned if edge == "west"]
     taps = planned_tap_order()
+    if stepping == "b":
+        if south[:len(RESULT_PORTS)] != RESULT_PORTS:
+            faults.append("pin order file: the result pins do not lead the south edge in stepping A's order")
+        south = south[len(RESULT_PORTS):]
     if south[:len(taps)] != taps:
         wrong = [port for port, expected in zip(south, taps) if port != expected]
         faults.append(f"pin order file: the tap pins are not symbol-major, first wrong {wrong[:4]}")
-    if south[len(taps):] != RESULT_PORTS:
+    if stepping == "a" and south[len(taps):] != RESULT_PORTS:
         faults.append("pin order file: the result pins do not follow the tap pins at the east end")
     for port in west:
         if not WEST_PORTS.match(port):
@@ -204,7 +208,7 @@ def check_partitions(design, sizes, faults, notes):
                  f"vertical channels {gaps_x} um, horizontal channel {gaps_y} um")
 
 
-def check_pins(design, planned, faults, notes):
+def check_pins(design, planned, stepping, faults, notes):
     die = design["die"]
     pins = design["pins"]
     for port in sorted(set(pins) - {port for port, _ in planned}):
@@ -238,7 +242,16 @@ def check_pins(design, planned, faults, notes):
         notes.append(f"{len(expected)} pins on the {edge} edge, {len(misplaced)} out of order")
     south = sorted((sum(pins[port][i] for i in (0, 2)) / 2, port) for port, edge in planned
                    if edge == "south" and port in pins)
-    if south:
+    if south and stepping == "b":
+        result = [(x, port) for x, port in south if port in RESULT_PORTS]
+        taps = [(x, port) for x, port in south if port not in RESULT_PORTS]
+        if result:
+            notes.append(f"result pins from {result[0][0]:.3f} to {result[-1][0]:.3f} um ({result[0][1]} to {result[-1][1]})")
+            if result[-1][0] - die[0] >= SOUTH_FREE_UM:
+                faults.append(f"result pin {result[-1][1]} at {result[-1][0]:.3f} um lies outside the west {SOUTH_FREE_UM:.0f} um")
+            if taps and result[-1][0] >= taps[0][0]:
+                faults.append(f"result pin {result[-1][1]} lies east of tap pin {taps[0][1]}")
+    elif south:
         first_x, first = south[0]
         notes.append(f"south edge starts at {first_x:.3f} um ({first})")
         if first_x - die[0] < SOUTH_FREE_UM:
@@ -249,12 +262,28 @@ def check_pins(design, planned, faults, notes):
             faults.append(f"the result pins end {die[2] - last_x:.3f} um short of the east corner")
 
 
+def check_unchanged(design, reference, faults, notes):
+    """Every pin but the result bus keeps stepping A's shape and place."""
+    kept = [port for port in reference["pins"] if port not in RESULT_PORTS]
+    changed = [port for port in kept if design["pins"].get(port) != reference["pins"][port]]
+    for port in changed[:10]:
+        faults.append(f"pin {port} moved from stepping A's {reference['pins'][port]} to {design['pins'].get(port)}")
+    if len(changed) > 10:
+        faults.append(f"{len(changed) - 10} more pins moved from stepping A")
+    notes.append(f"{len(kept) - len(changed)} of {len(kept)} pins outside the result bus as in stepping A")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the top's layout to its floorplan and pin order.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pins", required=True, help="the pin order file (port,edge,layer,x,y)")
     parser.add_argument("--lef", nargs="+", required=True, help="the partitions' abstracts")
+    parser.add_argument("--stepping", choices=["a", "b"], default="a",
+                        help="b: the result bus at the west end, every other pin as in --reference-def")
+    parser.add_argument("--reference-def", help="stepping A's layout, for --stepping b")
     args = parser.parse_args()
+    if args.stepping == "b" and not args.reference_def:
+        parser.error("--stepping b needs --reference-def")
 
     sizes = block_sizes(args.lef)
     with open(args.pins) as handle:
@@ -263,10 +292,12 @@ def main():
     design = read_def(args.def_file, sizes)
 
     faults, notes = [], []
-    check_plan(planned, faults)
+    check_plan(planned, args.stepping, faults)
     check_die(design, faults, notes)
     check_partitions(design, sizes, faults, notes)
-    check_pins(design, planned, faults, notes)
+    check_pins(design, planned, args.stepping, faults, notes)
+    if args.stepping == "b":
+        check_unchanged(design, read_def(args.reference_def, sizes), faults, notes)
     for note in notes:
         print(f"note: {note}")
     for fault in faults:

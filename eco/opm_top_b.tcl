@@ -1,0 +1,181 @@
+# CORNERS AND START DATABASE
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+
+# ROUTER SETTINGS
+# Settings of the router's own come with the make include, as in stepping A's flow.
+if {[info exists ::env(TOP_ROUTER_TCL)]} {
+  source $::env(TOP_ROUTER_TCL)
+}
+set_routing_layers -signal M2-M7
+
+# CONSTRAINTS
+# Stepping B's SDC on the built tree. As in stepping A's flow, scan_en stays free so that shift
+# paths keep their hold repair; sign-off holds it by case analysis in each mode.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+set result_input [get_ports result_ready]
+set result_outputs [get_ports {result_valid result_data[*]}]
+set tap_inputs [get_ports {tap_valid[*] tap_data[*]}]
+
+proc worst {corner side args} {
+  set paths [find_timing_paths -corner $corner -path_delay $side -sort_by_slack {*}$args]
+  if {![llength $paths]} { error "no path $args at $corner" }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc report_stream {stage} {
+  set file $::reports/$stage.rpt
+  set summary {}
+  foreach corner {slow fast} side {max min} {
+    report_checks -corner $corner -path_delay $side -from $::result_input -group_path_count 3 \
+      -endpoint_path_count 1 -fields {slew cap} -digits 1 >> $file
+    report_checks -corner $corner -path_delay $side -to $::result_outputs -group_path_count 3 \
+      -endpoint_path_count 1 -fields {slew cap} -digits 1 >> $file
+    report_checks -corner $corner -path_delay $side -from $::tap_inputs -group_path_count 3 \
+      -endpoint_path_count 1 -digits 1 >> $file
+    set check [dict get {max setup min hold} $side]
+    set design [worst $corner $side]
+    puts [format "eco %s: %s %s: result_ready %.1f ps, result outputs %.1f ps, tap %.1f ps, design %.1f ps" \
+      $stage $corner $check [worst $corner $side -from $::result_input] [worst $corner $side -to $::result_outputs] \
+      [worst $corner $side -from $::tap_inputs] $design]
+    dict set summary $check $design
+  }
+  return $summary
+}
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+# Unchanged cells are locked while new and resized ones are legalized, so that only those move.
+proc legalize {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_cells $name]
+        && [dict get $::start_cells $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc route {round} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::reports/route_drc_$round.rpt
+  extract_parasitics -for_timing -ext_model_file $::env(ECO_RCX_RULES)
+}
+
+# STEPPING A WITH STEPPING B'S BUDGETS
+extract_parasitics -for_timing -ext_model_file $::env(ECO_RCX_RULES)
+report_stream start
+
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set start_cells [$inst getName] [cell_state $inst]
+  }
+}
+remove_fillers
+
+# RESULT PINS TO THE WEST END
+# The pin-order file gives every pin's place, and only the result bus moves. Its port buffers and
+# the buffer trees behind them were placed for the east end, so they go, and repair builds them
+# again along the new routes.
+proc port_buffers {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match "BUF*" [[$inst getMaster] getName]]} { continue }
+    if {$direction eq "input" && [$iterm isInputSignal]} {
+      lappend found [$inst getName]
+      foreach next [$inst getITerms] {
+        if {[$next isOutputSignal]} { lappend found {*}[port_buffers [$next getNet] input] }
+      }
+    } elseif {$direction eq "output" && [$iterm isOutputSignal]} {
+      lappend found [$inst getName]
+      foreach next [$inst getITerms] {
+        if {[$next isInputSignal]} { lappend found {*}[port_buffers [$next getNet] output] }
+      }
+    }
+  }
+  return $found
+}
+
+global_route -start_incremental
+set moved 0
+set buffers {}
+set order [open $::env(ECO_PINS)]
+while {[gets $order line] >= 0} {
+  if {[string match "#*" $line] || [string match "port,*" $line]} { continue }
+  lassign [split $line ,] port edge layer x y
+  if {![string match "result_*" $port]} { continue }
+  set bterm [$block findBTerm $port]
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+  lappend buffers {*}[port_buffers [$bterm getNet] [string tolower [$bterm getIoType]]]
+  incr moved
+}
+close $order
+puts "eco: $moved result pins moved, [llength $buffers] port buffers removed"
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}
+global_route -end_incremental
+
+# SETUP REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_stream moved
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+legalize
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stream repaired
+route 1
+set slack [report_stream routed]
+
+# REPAIR ON EXTRACTED WIRES
+# Hold is repaired only here: the global-route estimates read hold on the tap inputs worse than
+# extraction does. The margin is zero, so that only paths that the ECO broke are touched.
+if {[dict get $slack setup] < 0 || [dict get $slack hold] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin 0
+  legalize
+  global_route -end_incremental
+  route 2
+  report_stream rerouted
+}
+
+# CHANGED CELLS
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    incr added
+  } elseif {[dict get $start_cells $name] ne [cell_state $inst]} {
+    incr changed
+  }
+}
+puts "eco: $added cells added, $changed resized or moved, [llength $buffers] port buffers removed"
+
+# FILL AND WRITE
+filler_placement $::env(ECO_FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $::env(ECO_RESULT_DB)
+write_sdc $::env(ECO_RESULT_SDC)
