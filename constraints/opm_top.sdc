@@ -66,6 +66,7 @@ set_input_delay {*}$core -max 4000 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 4000 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
+# top-equivalence proves the final netlist equal to the RTL with scan_en held at 0.
 set_multicycle_path -setup 12 -from $core_scan_inputs
 set_multicycle_path -hold 11 -from $core_scan_inputs
 set_multicycle_path -setup 12 -to $core_scan_outputs
