@@ -117,7 +117,7 @@ own-checks: monitor-final top-final
 	$(MAKE) check-floorplan check-floorplan-bad check-remove-ports-bad monitor-equivalence-placed \
 	  check-scan-monitor check-scan-monitor-bad check-scan-top check-scan-top-bad check-reset-x check-reset-x-bad \
 	  check-vt-share check-vt-share-bad top-ir check-flat-timing check-flat-timing-bad \
-	  check-top-floorplan check-top-floorplan-bad
+	  check-top-floorplan check-top-floorplan-bad top-equivalence top-equivalence-bad
 
 # The SLVT share of each level, and of the whole block with its eight partitions.
 .PHONY: check-vt-share check-vt-share-bad
@@ -146,7 +146,7 @@ check-top-floorplan-bad:
 # Its pin order against stepping A's layout, and the count of instances that the ECO disturbed.
 .PHONY: check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad
 own-checks-b: top-b
-	$(MAKE) check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad
+	$(MAKE) check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad top-b-equivalence
 
 TOP_B_FLOORPLAN_CHECK := python3 scripts/check_top_floorplan.py --pins eco/pins_b.csv --stepping b \
   --lef $(PARTITION_VIEWS)/opm_monitor.lef
@@ -166,6 +166,12 @@ check-top-b-floorplan-bad:
 check-eco-count: top-b
 	python3 scripts/eco_count.py --start $(TOP)/final/opm_top.def --final $(BUILD)/opm_top_b/final/opm_top.def \
 	  | tee $(BUILD)/opm_top_b/eco_count.txt
+
+# The frozen table's except list: every cell of stepping A that the ECO removed or moved.
+.PHONY: top-b-except
+top-b-except: top-b
+	python3 scripts/eco_count.py --start $(TOP)/final/opm_top.def --final $(BUILD)/opm_top_b/final/opm_top.def \
+	  --write-except signoff/opm_top_b_except.toml
 
 BAD_ECO_COUNT := tests/cases/eco_count_bad
 check-eco-count-bad:

@@ -1,4 +1,7 @@
-include = ["signoff/opm_top.limits.toml", "flow/opm_top/bumps.toml", "signoff/opm_top_common.toml"]
+include = [
+  "signoff/opm_top.limits.toml", "flow/opm_top/bumps.toml", "signoff/opm_top_common.toml",
+  "signoff/opm_top_b_except.toml",
+]
 design = "designs/opm_top.json"
 patience = 2
 
@@ -15,7 +18,8 @@ gds = "build/opm_top_b/final/opm_top.gds"
 start = "build/opm_top/final/opm_top.def"
 keep = ["logic", "clock_tree", "outline", "placement"]
 reason = "stepping B moves the result pins and repairs the paths to them; the logic, the clock tree, the outline and every other cell stay as in stepping A"
-except = []
+# The cells that the ECO removed or moved stand in the included except list, which make top-b-except
+# writes from the ECO's layout.
 
 # STEPPING B'S PORT BUDGETS
 # The SDC sets them. The command binds the first port entry that matches, and the locked
