@@ -1,26 +1,25 @@
 #!/bin/bash
-# Runs each continuous-integration step, keeps going after a failure, and ends with the count.
+# Runs the continuous-integration steps in lanes side by side. Steps within a lane run in order
+# and go on after a failure; every step's result is counted at the end.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failed_steps=()
+results=$log_dir/results.txt
+: > "$results"
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name $((SECONDS - start))" >> "$results"
     echo "PASS  $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-    tail -n 25 "$log_dir/$name.log" | sed 's/^/      /'
+    echo "FAIL $name $((SECONDS - start))" >> "$results"
+    echo "FAIL  $name ($((SECONDS - start)) s)"
   fi
 }
 
@@ -34,21 +33,65 @@ signoff_step() {
   [ $status -eq 0 ] && tail -n 1 "$log" | grep -q '^SIGNOFF PARTIAL'
 }
 
-step model python3 -m pytest -q tests/test_model.py
-step signoff-top signoff_step "$log_dir/signoff_top.txt" signoff/opm_top.toml --only "$SIGNOFF_CHECKS" -j 8 --out build/signoff/ci_top
-step signoff-monitor signoff_step "$log_dir/signoff_monitor.txt" signoff/opm_monitor.toml --only "$SIGNOFF_CHECKS" -j 8 --out build/signoff/ci_monitor
-step monitor-place make monitor-place
-step check-floorplan make check-floorplan
-step check-floorplan-bad make check-floorplan-bad
-step monitor-equivalence make monitor-equivalence
-step monitor-equivalence-placed make monitor-equivalence-placed
-step check-remove-ports-bad make check-remove-ports-bad
-step monitor-early make monitor-early
-step top-early make top-early
-step check-scan-monitor make check-scan-monitor check-scan-monitor-bad
-step check-scan-top make check-scan-top check-scan-top-bad
-step check-reset-x make check-reset-x check-reset-x-bad
+# LANES
+# The two sign-off runs take four threads each, and the flows four (pinned in their make include).
+lane_signoff_top() {
+  step signoff-top signoff_step "$log_dir/signoff_top.txt" signoff/opm_top.toml --only "$SIGNOFF_CHECKS" -j 4 \
+    --out build/signoff/ci_top
+}
 
-echo "ci: ${failed_steps[*]:-no step failed}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+lane_signoff_monitor() {
+  step signoff-monitor signoff_step "$log_dir/signoff_monitor.txt" signoff/opm_monitor.toml --only "$SIGNOFF_CHECKS" \
+    -j 4 --out build/signoff/ci_monitor
+}
+
+lane_checks() {
+  step model python3 -m pytest -q tests/test_model.py
+  step check-floorplan-bad make check-floorplan-bad
+  step check-remove-ports-bad make check-remove-ports-bad
+}
+
+# The partition's placement feeds both flow lanes, so it is built first.
+lane_partition() {
+  step check-floorplan make check-floorplan
+  step monitor-equivalence make monitor-equivalence
+  step monitor-equivalence-placed make monitor-equivalence-placed
+  step monitor-early make monitor-early
+  step check-scan-monitor make check-scan-monitor check-scan-monitor-bad
+}
+
+lane_top() {
+  step top-early make top-early
+  step check-scan-top make check-scan-top check-scan-top-bad
+  step check-reset-x make check-reset-x check-reset-x-bad
+}
+
+lane_flow() {
+  step monitor-place make monitor-place
+  lane_partition &
+  lane_top &
+  wait
+}
+
+started=$SECONDS
+lane_signoff_top &
+lane_signoff_monitor &
+lane_checks &
+lane_flow &
+wait
+
+# SUMMARY
+expected=14
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+while read -r verdict name seconds; do
+  echo "FAIL  $name ($seconds s), last lines of $log_dir/$name.log:"
+  tail -n 25 "$log_dir/$name.log" | sed 's/^/      /'
+done < <(grep '^FAIL' "$results")
+if [ "$failed" -eq 0 ]; then
+  echo "ci: no step failed"
+else
+  echo "ci: failed: $(grep '^FAIL' "$results" | awk '{print $2}' | xargs)"
+fi
+echo "$passed passed, $failed failed, of $expected steps, in $((SECONDS - started)) s"
+[ "$passed" -eq "$expected" ] && [ "$failed" -eq 0 ]
