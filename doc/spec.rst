@@ -227,6 +227,19 @@ across the partition boundary are therefore register to register, and
 the first cut gives each side 30% of the period and the wire between them
 the rest.
 
+The budgets count from each level's own mean clock arrival, so they leave
+out how far apart the clocks at the two ends of a boundary path arrive.
+Because the hold budget lets the wire between the two registers take 0 ps,
+the capturing register may be clocked at most the launching flop's
+clock-to-output at FF, less the 8 ps hold uncertainty, after the launching
+one. The fastest of the top's launching flops (SDFHx1 in RVT) takes 33.3 ps
+at the library's smallest slew and load, or 31.6 ps with the early derate,
+so the limit is 23 ps at both corners, with each arrival taken midway
+between its early and late times. An earlier capture costs setup instead,
+and the budgets leave no room for it, because the 239 ps kept inside (30%
+of the period less the 27 ps setup uncertainty) and the 622 ps outside fill
+the period. That side is left to the slack of the flat timing.
+
 Resets
 ------
 
