@@ -116,7 +116,7 @@ signoff-top-b: signoff-monitor top-b
 own-checks: monitor-final top-final
 	$(MAKE) check-floorplan check-floorplan-bad check-remove-ports-bad monitor-equivalence-placed \
 	  check-scan-monitor check-scan-monitor-bad check-scan-top check-scan-top-bad check-reset-x check-reset-x-bad \
-	  check-vt-share check-vt-share-bad top-ir check-flat-timing check-flat-timing-bad \
+	  check-vt-share check-vt-share-bad top-ir check-flat-timing check-flat-timing-bad check-clock-skew check-clock-skew-bad \
 	  check-top-floorplan check-top-floorplan-bad top-equivalence top-equivalence-bad
 
 # The SLVT share of each level, and of the whole block with its eight partitions.
@@ -146,7 +146,8 @@ check-top-floorplan-bad:
 # Its pin order against stepping A's layout, and the count of instances that the ECO disturbed.
 .PHONY: check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad
 own-checks-b: top-b
-	$(MAKE) check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad top-b-equivalence
+	$(MAKE) check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad top-b-equivalence \
+	  check-flat-timing-b check-flat-timing-b-bad
 
 TOP_B_FLOORPLAN_CHECK := python3 scripts/check_top_floorplan.py --pins eco/pins_b.csv --stepping b \
   --lef $(PARTITION_VIEWS)/opm_monitor.lef
@@ -178,3 +179,12 @@ check-eco-count-bad:
 	mkdir -p $(BUILD)
 	! python3 scripts/eco_count.py --start $(BAD_ECO_COUNT)/start.def --final $(BAD_ECO_COUNT)/final.def > $(BUILD)/check_eco_count_bad.log
 	while read -r fault; do grep -qF "$$fault" $(BUILD)/check_eco_count_bad.log; done < $(BAD_ECO_COUNT)/expected.txt
+
+# Flat timing of stepping B: its own sign-off folder and functional SDC, the same bad cases.
+FLAT_B = FLAT_TOP=$(BUILD)/signoff/opm_top_b FLAT_SDC_func=constraints/opm_top_b.sdc FLAT=$(BUILD)/checks/flat_timing_b
+.PHONY: check-flat-timing-b check-flat-timing-b-bad
+check-flat-timing-b:
+	$(MAKE) check-flat-timing $(FLAT_B)
+
+check-flat-timing-b-bad:
+	$(MAKE) check-flat-timing-bad $(FLAT_B)
