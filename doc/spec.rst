@@ -231,14 +231,20 @@ The budgets count from each level's own mean clock arrival, so they leave
 out how far apart the clocks at the two ends of a boundary path arrive.
 Because the hold budget lets the wire between the two registers take 0 ps,
 the capturing register may be clocked at most the launching flop's
-clock-to-output at FF, less the 8 ps hold uncertainty, after the launching
-one. The fastest of the top's launching flops (SDFHx1 in RVT) takes 33.3 ps
-at the library's smallest slew and load, or 31.6 ps with the early derate,
-so the limit is 23 ps at both corners, with each arrival taken midway
-between its early and late times. An earlier capture costs setup instead,
+clock-to-output, less the 8 ps hold uncertainty, after the launching one.
+The limit is taken for each path from its own launching flop at each
+corner, with each arrival taken midway between its early and late times.
+At FF it is 19 to 22 ps out of the partitions, whose port registers are
+LVT, and 27 to 33 ps into them. An earlier capture costs setup instead,
 and the budgets leave no room for it, because the 239 ps kept inside (30%
 of the period less the 27 ps setup uncertainty) and the 622 ps outside fill
 the period. That side is left to the slack of the flat timing.
+
+The top's tree clocked the south row's port registers up to 30 ps before
+the strip's stage-2 registers that capture their outputs, over the limit
+at FF. One tree buffer ahead of each south-row partition's clock pin moves
+those partitions 12 to 15 ps later at FF, and their inputs keep at least
+14 ps of margin.
 
 Resets
 ------

@@ -38,11 +38,9 @@ set_propagated_clock [all_clocks]
 
 # LIMIT
 # A boundary path keeps its hold margin while its capturing register is clocked no later than the
-# launching flop's clock-to-output at FF less the hold uncertainty, because the hold budget lets
-# the wire between them take 0 ps. SDFHx1 in RVT is the fastest of the top's launching flops.
+# launching flop's clock-to-output less the hold uncertainty, because the hold budget lets the wire
+# between them take 0 ps. Each path's limit takes its own launching flop at this corner.
 set hold_uncertainty 8.0
-set clock_to_output 31.6
-set limit [expr {floor($clock_to_output - $hold_uncertainty)}]
 
 set faults {}
 set reports $::env(FLAT_REPORTS)
@@ -58,6 +56,12 @@ proc arrival {pin} {
     return {}
   }
   expr {($early + $late) / 2.0}
+}
+
+proc clock_to_output {clock} {
+  set output [get_pins -of_objects [get_property $clock instance] -filter "direction == output"]
+  expr {min([get_property $output arrival_min_rise], [get_property $output arrival_min_fall]) \
+    - [get_property $clock arrival_min_rise]}
 }
 
 proc register_clock {pin} {
@@ -84,7 +88,6 @@ set classes {
 
 set port_registers {}
 foreach partition $partitions { dict set port_registers $partition {} }
-set top_launch {}
 set lines {}
 set path_report [open $reports/paths_$corner.rpt w]
 foreach {class ports} $classes {
@@ -115,7 +118,6 @@ foreach {class ports} $classes {
             lappend paths [list $start $capture]
             dict set port_registers $partition [get_full_name [expr {$input ? $capture : $start}]] \
               [expr {$input ? $capture : $start}]
-            if {$input} { dict set top_launch [get_full_name $start] $start }
           }
         }
       }
@@ -127,27 +129,37 @@ foreach {class ports} $classes {
     continue
   }
 
-  # Capture minus launch, so a positive figure is a late capture and eats hold margin.
+  # Capture minus launch, so a positive figure is a late capture and eats hold margin. The margin
+  # is what the limit leaves.
   set measured {}
   foreach path $paths {
     lassign $path start capture
     set launch_time [arrival $start]
     set capture_time [arrival $capture]
     if {$launch_time eq "" || $capture_time eq ""} continue
-    lappend measured [list [expr {$capture_time - $launch_time}] [get_full_name [get_property $start instance]] \
+    set skew [expr {$capture_time - $launch_time}]
+    set limit [expr {[clock_to_output $start] - $hold_uncertainty}]
+    lappend measured [list [expr {$limit - $skew}] $skew $limit [get_full_name [get_property $start instance]] \
       [get_full_name [get_property $capture instance]]]
   }
-  set measured [lsort -real -decreasing -index 0 $measured]
-  puts $path_report "$class: capture minus launch (ps), ten latest and five earliest captures"
-  foreach entry [concat [lrange $measured 0 9] [lrange $measured end-4 end]] {
-    puts $path_report [format "  %7.1f  %s -> %s" {*}$entry]
+  set measured [lsort -real -increasing -index 0 $measured]
+  puts $path_report "$class: margin, capture minus launch and limit (ps), ten least margins"
+  foreach entry [lrange $measured 0 9] {
+    puts $path_report [format "  %7.1f %7.1f %7.1f  %s -> %s" {*}$entry]
   }
-  lassign [lindex $measured 0] worst start capture
-  set earliest [lindex $measured end 0]
-  lappend lines [format "clock skew %s: %s: %d paths (%d unread ports), capture %+.1f to %+.1f ps after launch, latest from %s to %s, limit %.0f ps" \
-    $corner $class [llength $measured] $unread $earliest $worst $start $capture $limit]
-  if {$worst > $limit} {
-    lappend faults [format "%s: capture %.1f ps after launch at %s, over the %.0f ps limit" $class $worst $capture $limit]
+  set least {}
+  foreach entry $measured {
+    regexp {(u_monitor_\d+)/} "[lindex $entry 3] [lindex $entry 4]" -> partition
+    if {![dict exists $least $partition]} { dict set least $partition [lindex $entry 0] }
+  }
+  puts $path_report "$class: least margin by copy (ps):[join [lmap {name margin} [lsort -stride 2 $least] {format " %s %+.1f" $name $margin}] ""]"
+  set skews [lmap entry $measured {lindex $entry 1}]
+  lassign [lindex $measured 0] margin skew limit start capture
+  lappend lines [format "clock skew %s: %s: %d paths (%d unread ports), capture %+.1f to %+.1f ps after launch; least margin %+.1f ps: %+.1f ps against a limit of %.1f ps, from %s to %s" \
+    $corner $class [llength $measured] $unread [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] \
+    $margin $skew $limit $start $capture]
+  if {$margin < 0} {
+    lappend faults [format "%s: capture %.1f ps after launch at %s, over its %.1f ps limit" $class $skew $capture $limit]
   }
 }
 close $path_report
@@ -186,26 +198,6 @@ foreach partition $partitions {
 insertion "SRAM clock pins" $sram_clocks
 if {[llength $sram_cells] != 8 * [llength $partitions]} {
   lappend faults "[llength $sram_cells] SRAMs, not [expr {8 * [llength $partitions]}]"
-}
-
-# CLOCK-TO-OUTPUT
-# The limit holds only while no launching flop at the top is faster than the one it assumes.
-set fastest {}
-dict for {name clock} $top_launch {
-  set cell [get_property $clock instance]
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set delay [expr {min([get_property $output arrival_min_rise], [get_property $output arrival_min_fall]) \
-    - [get_property $clock arrival_min_rise]}]
-  if {$fastest eq "" || $delay < [lindex $fastest 0]} { set fastest [list $delay [get_full_name $cell]] }
-}
-if {![llength $fastest]} {
-  lappend faults "no launching flop at the top"
-} else {
-  puts [format "clock skew %s: clock-to-output of the top's launching flops: at least %.1f ps (%s), limit assumes %.1f ps" \
-    $corner {*}$fastest $clock_to_output]
-}
-if {[llength $fastest] && [lindex $fastest 0] < $clock_to_output} {
-  lappend faults [format "clock-to-output %.1f ps at %s, below the %.1f ps that the limit assumes" {*}$fastest $clock_to_output]
 }
 
 # PATH CLASSES

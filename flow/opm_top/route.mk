@@ -10,6 +10,7 @@ export CTS_ARGS = -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew 30
 export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_DELAYED_PARTITIONS = u_monitor_0 u_monitor_1 u_monitor_2 u_monitor_3
 export TOP_SDC = $(TOP_ROOT)/constraints/opm_top.sdc
 
 # TIMING REPAIR
