@@ -99,19 +99,28 @@ FORCE:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, stepping B's ECO included, then the sign-off command on
-# each level and our own checks. The partition signs off first, because the top's levels check
-# reads its report.
+# each level and our own checks. The partition signs off first, because the tops' levels check
+# reads its report; the two tops then run side by side. Every run goes on after a failure, and
+# the target fails at the end if any did. --record renews runs/signoff.csv.
 .PHONY: signoff signoff-monitor signoff-top signoff-top-b own-checks own-checks-b
-signoff: signoff-monitor signoff-top signoff-top-b own-checks own-checks-b
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?= --record
+signoff:
+	$(MAKE) monitor-final monitor-views top-final top-b
+	status=0; \
+	$(MAKE) signoff-monitor || status=1; \
+	$(MAKE) -k -j 2 signoff-top signoff-top-b SIGNOFF_JOBS=7 || status=1; \
+	$(MAKE) -k own-checks own-checks-b || status=1; \
+	exit $$status
 
 signoff-monitor: monitor-final monitor-views
-	$(SIGNOFF) run signoff/opm_monitor.toml -j 8
+	$(SIGNOFF) run signoff/opm_monitor.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-signoff-top: signoff-monitor top-final
-	$(SIGNOFF) run signoff/opm_top.toml -j 8
+signoff-top: top-final
+	$(SIGNOFF) run signoff/opm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-signoff-top-b: signoff-monitor top-b
-	$(SIGNOFF) run signoff/opm_top_b.toml -j 8
+signoff-top-b: top-b
+	$(SIGNOFF) run signoff/opm_top_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 own-checks: monitor-final top-final
 	$(MAKE) check-floorplan check-floorplan-bad check-remove-ports-bad monitor-equivalence-placed \
