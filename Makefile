@@ -105,8 +105,10 @@ FORCE:
 .PHONY: signoff signoff-monitor signoff-top signoff-top-b own-checks own-checks-b
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
+# The tops are built in a make of their own, which finds the partition's GDS to merge.
 signoff:
-	$(MAKE) monitor-final monitor-views top-final top-b
+	$(MAKE) monitor-final monitor-views
+	$(MAKE) top-final top-b
 	status=0; \
 	$(MAKE) signoff-monitor || status=1; \
 	$(MAKE) -k -j 2 signoff-top signoff-top-b SIGNOFF_JOBS=7 || status=1; \
