@@ -246,6 +246,12 @@ at FF. One tree buffer ahead of each south-row partition's clock pin moves
 those partitions 12 to 15 ps later at FF, and their inputs keep at least
 14 ps of margin.
 
+The tree also clocked the 68 registers that capture ``result_ready`` about
+75 ps before the mean port arrival, which left stepping B's 416 ps path
+from the pin too little room. Each leaf net that reaches them gets one tree
+buffer ahead of them, and the result outputs, which these registers drive,
+have the room to give.
+
 Resets
 ------
 
