@@ -32,25 +32,131 @@ the flattened form passes every run.
      - survived
      - grid steps of 200, 150, 20 and 1 with saturated displacement (run
        ``settings``)
-     - survives
+     - survives, equivalent
    * - bit 4 of the tap warm-up counter inverted in its increment
      - survived
      - valid tap words at timestamps 0 to 79 after each of three resets
        (run ``registers``)
-     - survives
-
-The last two are probably invisible at the ports. The level register
-holds 256 g ideal(p), whose bit 7 is always 0. The mutated warm-up count
-runs 0, 17, 2, 19 and so on, and reaches its stop value after the same 16
-steps as the correct one. Neither was proved equal by the mutant check.
+     - survives, equivalent
 
 At the partition's level (the same bench through ``dut.u_monitor_0``) the
 first run left three survivors: bit 9 of the SRAM write data stuck at 0,
 the reset value of the ``dump_last`` port register, and the drain counter's
-state match. The first is reached by the counters past 16,384 in every
-bank added since. The other two only change when ``dump_last`` is seen
-without ``dump_valid`` or how many cycles the drain takes, which the top
-does not pass to its ports.
+state match. The first still survives. It sits in lane 3 of bank 4
+(``write_count[9]`` in the lane-3 write data), while the counters past
+16,384 added since are in lane 0, so no run writes that lane with bit 9
+set and reads it back.
 
-The bars passed in every run: 93% of all mutants and 95% of the control
-mutants caught at the partition (run monitor-3's sign-off).
+.. list-table:: Survivors at the partition
+   :header-rows: 1
+
+   * - Mutant
+     - First run
+     - Test added
+     - Last run
+   * - bit 9 of the bank unit's SRAM write data stuck at 0
+     - survived
+     - counters past 16,384 in every bank (run ``overflow``)
+     - survives
+   * - reset value of the ``dump_last`` port register inverted
+     - survived
+     - none, the specification does not define the port here
+     - survives, invisible at the top
+   * - STATE_WINDOW match inverted in the drain counter's logic
+     - survived
+     - none
+     - survives, equivalent
+
+Survivors that the top's ports do not show
+------------------------------------------
+
+Three of the four survivors below change no output at all, and the
+fourth changes only a partition port that the top does not pass on. The
+mutant check did not prove the three equal within its time limit, so all
+four stay listed as survivors, and no bench test can catch them.
+
+As a cross-check we ran the nine bench runs with mutated copies of
+instance 0 and of the tap spine beside the originals, and unknown values
+set to 0. No port differed for the level, warm-up and drain mutants. The ``dump_last``
+mutant differed only at ``dump_last``, with ``dump_valid`` at 0, in each
+reset and the cycle after it.
+
+Ideal level bit 7
+~~~~~~~~~~~~~~~~~
+
+The level register holds 256 g ideal(p) in 19 bits, either the 10-bit
+magnitude shifted up by 8 or that value subtracted from zero. Both have
+bits 7 to 0 at 0 for every grid step and point. The register has no
+other source and is loaded during reset, when the working clock runs, so
+a bit 7 stuck at 0 never differs from the correct bit. A model checker
+proved the low 8 bits zero for all 1,024 pairs of code and grid step.
+
+Tap warm-up counter bit 4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With bit 4 inverted at the adder input the count runs 0, 17, 2, 19, 4
+and on to 14, 31 and 16, where it stops. Odd steps lie 16 above the
+correct count and even steps equal it, so the count first reaches 16
+after 16 steps in both. Only the comparison with 16 leaves the counter,
+and the tap gate opens at timestamp 16 either way. A model-checking proof
+(PDR) of the tap spine against its mutated copy, from a reset with all
+inputs free, found the same outputs in every cycle.
+
+Reset value of ``dump_last``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutated partition drives ``dump_last`` at 1 from the second edge after
+its reset input falls until the second edge after it rises, with
+``dump_valid`` at 0. The Interface specification (Partition ports) defines
+``dump_last`` only as the mark of word 1041 and gives no value without
+``dump_valid`` or during reset, so a test for it would invent behaviour.
+The top also hides it, because its return stage stores ``dump_last`` ANDed
+with ``dump_valid`` and nothing else reads the partition's ``dump_last``.
+The bench sees the top's ports alone and cannot catch this mutant.
+
+Drain counter's state match
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts the STATE_WINDOW match in the counter's logic alone.
+The count then holds in WINDOW and clears in every state but DRAIN, where
+it still counts. A window is always entered from IDLE, which lasts at
+least one cycle, so the count is 0 when DRAIN begins, as in the correct
+design where WINDOW clears it. Only the drain test in DRAIN reads the
+count, so the drain takes the same number of cycles. A model-checking
+proof (PDR) of the instance state machine against its mutated copy, with
+the window pulses and the clear, quiet and done flags as free inputs,
+found the same state and start pulses in every cycle.
+
+Scores
+------
+
+Both levels pass their bars, which are 85% of all mutants and 70% of the
+control mutants. The bench did not change for these survivors, so the
+last runs give the figures of the full sign-off runs before them.
+
+.. list-table:: Mutant scores
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Full sign-off
+     - Last run
+   * - ``opm_top``
+     - all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - ``opm_top``
+     - control
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+   * - ``opm_monitor``
+     - all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - ``opm_monitor``
+     - control
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+
+The nine runs take 40 s together on a loaded machine, which is the limit
+for the bench, so a new run needs time taken from an existing one.
