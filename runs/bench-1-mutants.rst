@@ -42,10 +42,26 @@ the flattened form passes every run.
 At the partition's level (the same bench through ``dut.u_monitor_0``) the
 first run left three survivors: bit 9 of the SRAM write data stuck at 0,
 the reset value of the ``dump_last`` port register, and the drain counter's
-state match. The first still survives. It sits in lane 3 of bank 4
-(``write_count[9]`` in the lane-3 write data), while the counters past
-16,384 added since are in lane 0, so no run writes that lane with bit 9
-set and reads it back.
+state match. The first sits in lane 3 of bank 4 (``write_count[9]`` in
+the lane-3 write data of ``u_bank_4``). The counters past 16,384 that the
+``overflow`` run drives are all in lane 0, so no run wrote lane 3 with
+bit 9 set and read it back.
+
+Bank 4 holds points 8 and 9, and a counter lies in lane binQ[1:0] of its
+word (Interface specification, Binning). The ``overflow`` run now ends its
+window with 400 cycles in which symbols 1 to 3 of every instance sit three
+bins above the ideal Q level (binQ = 11, lane 3) of point 8 and point 9 in
+turn. Symbol 0 stays on point 14 at its ideal position, so no centroid
+moves. In every instance the two counters end at 600 and 717, and the
+dump is compared with the reference model word by word as before. The
+run also fails if either counter ends outside 512 to 1023, so that a later
+change of the stimulus cannot drop the test unseen. With the mutant on,
+the dump shows bit 9 cleared in both words:
+
+.. code-block:: text
+
+   ERROR at 48146.128 ns: stream word 565 (instance 0 index 564): 0058000000000120, model 0258000000000120
+   ERROR at 48202.960 ns: stream word 629 (instance 0 index 628): 00cd006c006c426b, model 02cd006c006c426b
 
 .. list-table:: Survivors at the partition
    :header-rows: 1
@@ -56,8 +72,9 @@ set and reads it back.
      - Last run
    * - bit 9 of the bank unit's SRAM write data stuck at 0
      - survived
-     - counters past 16,384 in every bank (run ``overflow``)
-     - survives
+     - lane 3 of points 8 and 9 (bank 4) taken to 600 and 717 in every
+       instance and read back in the dump (run ``overflow``)
+     - caught
    * - reset value of the ``dump_last`` port register inverted
      - survived
      - none, the specification does not define the port here
@@ -131,8 +148,8 @@ Scores
 ------
 
 Both levels pass their bars, which are 85% of all mutants and 70% of the
-control mutants. The bench did not change for these survivors, so the
-last runs give the figures of the full sign-off runs before them.
+control mutants. The last runs are the mutant checks alone, on the bench
+with the lane-3 phase in the ``overflow`` run.
 
 .. list-table:: Mutant scores
    :header-rows: 1
@@ -152,11 +169,14 @@ last runs give the figures of the full sign-off runs before them.
    * - ``opm_monitor``
      - all
      - 28 of 30 (93.3%)
-     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
    * - ``opm_monitor``
      - control
      - 19 of 20 (95%)
      - 19 of 20 (95%)
 
-The nine runs take 40 s together on a loaded machine, which is the limit
-for the bench, so a new run needs time taken from an existing one.
+The lane-3 phase lengthens the ``overflow`` window by 400 cycles (63,244 to
+63,639 simulated cycles in that run). The nine runs took 32 s and 41 s
+together in two runs on a loaded machine, against 40 s before the change,
+so the budget of 40 s stands. It is the limit for the bench, so a new run
+needs time taken from an existing one.

@@ -20,7 +20,8 @@ module opm_tb;
   localparam int LANE_BLOCK = 60;
   localparam int LANE_CYCLES = 36 * LANE_BLOCK;
   localparam int REHIT_CYCLES = 4000;
-  localparam int WINDOW_CYCLES = SATURATE_CYCLES + CLIMB_CYCLES + LANE_CYCLES + REHIT_CYCLES + 800;
+  localparam int LANE_THREE_CYCLES = 400;
+  localparam int WINDOW_CYCLES = SATURATE_CYCLES + CLIMB_CYCLES + LANE_CYCLES + REHIT_CYCLES + LANE_THREE_CYCLES + 800;
 
   // TOP REGISTERS
   localparam logic [13:0] ID = 14'h000;
@@ -58,7 +59,7 @@ module opm_tb;
   localparam int RESULT_SUMMARY = 8'h80;
   localparam int RESULT_ENERGY = 8'h81;
 
-  typedef enum {TAP_IDLE, TAP_NOISE, TAP_SATURATE, TAP_CROWD, TAP_VECTORS, TAP_BOUNDARY, TAP_EARLY, TAP_REHIT, TAP_CLIMB, TAP_LANES} tap_mode_t;
+  typedef enum {TAP_IDLE, TAP_NOISE, TAP_SATURATE, TAP_CROWD, TAP_VECTORS, TAP_BOUNDARY, TAP_EARLY, TAP_REHIT, TAP_CLIMB, TAP_LANES, TAP_LANE_THREE} tap_mode_t;
   typedef enum {READY_HIGH, READY_MIXED} ready_mode_t;
 
   // PORTS
@@ -313,6 +314,14 @@ module opm_tb;
     return placed_symbol(monitor, high_point(monitor, bank), high ? 0 : lane);
   endfunction
 
+  // Symbols 1 to 3 go to lane 3 of point 8 and of point 9 in turn, so that both counters of bank 4
+  // end between 512 and 1023. Symbol 0 stays on the saturated counter of point 14, where its error
+  // is zero.
+  function automatic logic [19:0] lane_three_symbol(int monitor, int symbol, longint cycle);
+    if (symbol == 0) return placed_symbol(monitor, 14, 0);
+    return placed_symbol(monitor, 8 + int'(cycle % 2), 3);
+  endfunction
+
   task automatic start_mode(tap_mode_t mode, int cycles);
     mode_start = edge_index + 1;
     tap_mode = mode;
@@ -358,6 +367,7 @@ module opm_tb;
         else if (tap_mode == TAP_REHIT) field = {sample(32 * ideal_i(target)), sample(32 * ideal_q(target)), 4'(target)};
         else if (tap_mode == TAP_CLIMB) field = placed_symbol(monitor, high_point(monitor, int'((edge_index - mode_start) % 7)), 0);
         else if (tap_mode == TAP_LANES) field = lane_symbol(monitor, symbol, edge_index - mode_start);
+        else if (tap_mode == TAP_LANE_THREE) field = lane_three_symbol(monitor, symbol, edge_index - mode_start);
         else if (tap_mode == TAP_CROWD) field = crowd_symbol();
         else field = noise_symbol(shadow[monitor].grid);
         word[80 * monitor + 20 * symbol +: 20] = field;
@@ -1018,7 +1028,7 @@ module opm_tb;
 
   // TEST: QUEUE OVERFLOW, COUNTER SATURATION AND FORWARDING OF HIGH COUNTS
   // The climb takes the high counters of banks 0 to 6 to 16400, so that the lane pattern and the
-  // re-hits forward counts with bit 14 set.
+  // re-hits forward counts with bit 14 set. The last phase writes counts with bit 9 set to lane 3.
   task automatic test_overflow();
     tap_mode = TAP_IDLE;
     power_up();
@@ -1030,6 +1040,7 @@ module opm_tb;
     start_mode(TAP_CLIMB, CLIMB_CYCLES);
     start_mode(TAP_LANES, LANE_CYCLES);
     start_mode(TAP_REHIT, REHIT_CYCLES);
+    start_mode(TAP_LANE_THREE, LANE_THREE_CYCLES);
     tap_mode = TAP_CROWD;
     wait_core(200);
     tap_mode = TAP_IDLE;
@@ -1037,6 +1048,18 @@ module opm_tb;
     model.advance_all();
     check_alarms();
     for (int monitor = 0; monitor < MONITORS; monitor += 7) check_results(monitor, 14);
+    check_lane_three();
+  endtask
+
+  // The dump has already matched the model, so this only confirms that the stimulus reached the range.
+  task automatic check_lane_three();
+    for (int monitor = 0; monitor < MONITORS; monitor++) begin
+      for (int point = 8; point <= 9; point++) begin
+        int count;
+        count = model.result_histogram[monitor][point * 256 + 8 * 16 + 11];
+        if (count < 512 || count > 1023) fail($sformatf("lane-3 counter of point %0d in instance %0d ended at %0d", point, monitor, count));
+      end
+    end
   endtask
 
   // TEST: RESULT_READY TOGGLING, RANDOM AND IN LONG STALLS
