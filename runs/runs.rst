@@ -87,6 +87,72 @@ timing view are estimates.
      - 0
      - 21,420 cells, die 604.4 x 300.2
      - top-3-route.rst
+   * - top-4a
+     - opm_top, tree skew bound 10 ps (not kept)
+     - 155321e with the bound changed for the trial
+     - route
+     - +47.1
+     - 0
+     - +6.9 at FF
+     - not read
+     - not read
+     - unchanged
+     - top-4-closure.rst
+   * - top-4
+     - opm_top: RVT tap, M6 supply pins, south row and result_ready clock delays
+     - 40e459c
+     - final; sign-off of parasitics, electrical and slack
+     - +41.5
+     - 0
+     - +6.2 at FF
+     - not read
+     - not read
+     - 21,393 cells (fill and taps not counted)
+     - top-4-closure.rst
+   * - b-1
+     - stepping B on the top-3 layout with the RVT tap
+     - 727ad03
+     - ECO routed; sign-off of frozen, structure, slack, equiv
+     - +17.6 (sign-off +5.5)
+     - 0
+     - +5.6 at FF (sign-off +3.1)
+     - not read
+     - 0 after the router
+     - 578 disturbed (2.70%)
+     - top-b-1-eco.rst
+   * - b-2
+     - stepping B on the south-row delay build
+     - 38e69dd
+     - ECO routed; sign-off of frozen and slack
+     - +11.7 (sign-off -0.5)
+     - -0.5 (sign-off)
+     - +7.9 at FF (sign-off +5.9)
+     - not read
+     - 0 after the router
+     - 584 disturbed (2.73%)
+     - top-b-1-eco.rst
+   * - b-3, b-4
+     - stepping B, repair margins (not kept)
+     - 38e69dd with the ECO script changed
+     - ECO routed
+     - +24.0, +9.9
+     - 0
+     - +7.6, +9.4 at FF
+     - not read
+     - 0 after the router
+     - 1,306 and 1,197 disturbed (over 3%)
+     - top-b-1-eco.rst
+   * - b-5
+     - stepping B on top-4
+     - 40e459c
+     - ECO routed; sign-off of frozen and slack
+     - +35.5 (sign-off +25.5)
+     - 0
+     - +5.6 at FF (sign-off +2.5)
+     - not read
+     - 0 after the router
+     - 589 disturbed (2.75%)
+     - top-b-1-eco.rst
 
 Outlines at RTL freeze
 ----------------------
