@@ -107,7 +107,7 @@ timing view are estimates.
      - +6.2 at FF
      - not read
      - not read
-     - 21,393 cells (fill and taps not counted)
+     - 21,359 cells (fill and taps not counted)
      - top-4-closure.rst
    * - b-1
      - stepping B on the top-3 layout with the RVT tap
@@ -151,8 +151,41 @@ timing view are estimates.
      - +5.6 at FF (sign-off +2.5)
      - not read
      - 0 after the router
-     - 589 disturbed (2.75%)
+     - 589 disturbed (2.76%)
      - top-b-1-eco.rst
+   * - release-1
+     - opm_monitor
+     - 160ed62, clean checkout
+     - final; full sign-off: SIGNOFF PASS
+     - +18.0
+     - 0
+     - +9.9 at FF
+     - not read; sign-off's routing check passes
+     - 0
+     - 39,373 cells, 53.8% of the core
+     - signoff-opm_monitor.txt
+   * - release-1
+     - opm_top, stepping A
+     - 160ed62, clean checkout
+     - final; full sign-off: SIGNOFF PASS
+     - +48.6
+     - 0
+     - +3.5 at FF
+     - not read; sign-off's routing check passes
+     - 0
+     - 21,351 cells, die 604.4 x 300.2
+     - signoff-opm_top.txt, top-4-closure.rst
+   * - release-1
+     - opm_top_b, stepping B
+     - 160ed62, clean checkout
+     - ECO final; full sign-off: SIGNOFF PASS
+     - +25.5
+     - 0
+     - +2.5 at FF
+     - not read; sign-off's routing check passes
+     - 0
+     - 21,274 cells, 589 disturbed (2.76%)
+     - signoff-opm_top_b.txt, top-b-1-eco.rst
 
 Outlines at RTL freeze
 ----------------------

@@ -17,17 +17,34 @@ opm_monitor,wire_length_um,281679
 opm_top,bench_cycles,20586
 opm_top,bench_dropped_ppm,8
 opm_top,bench_symbols_per_cycle,4
-opm_top,cell_area_um2,3101.12
+opm_top,cell_area_um2,3093.83
 opm_top,core_area_um2,181455
 opm_top,die_area_um2,181455
 opm_top,excepted_endpoints,472
 opm_top,exceptions,18
-opm_top,hold_slack_ns,0.004536
+opm_top,hold_slack_ns,0.003543
 opm_top,max_delays_ns,0.888
 opm_top,multicycles,23
 opm_top,period_ns,0.888
-opm_top,power_mw,710.491
-opm_top,setup_slack_ns,0.049937
+opm_top,power_mw,710.506
+opm_top,setup_slack_ns,0.048621
 opm_top,synth_cells,11680
 opm_top,timed_endpoints,20098
-opm_top,wire_length_um,551915
+opm_top,wire_length_um,552097
+opm_top_b,bench_cycles,20586
+opm_top_b,bench_dropped_ppm,8
+opm_top_b,bench_symbols_per_cycle,4
+opm_top_b,cell_area_um2,3087.78
+opm_top_b,core_area_um2,181455
+opm_top_b,die_area_um2,181455
+opm_top_b,excepted_endpoints,472
+opm_top_b,exceptions,18
+opm_top_b,hold_slack_ns,0.002476
+opm_top_b,max_delays_ns,0.888
+opm_top_b,multicycles,23
+opm_top_b,period_ns,0.888
+opm_top_b,power_mw,710.521
+opm_top_b,setup_slack_ns,0.025501
+opm_top_b,synth_cells,11680
+opm_top_b,timed_endpoints,20098
+opm_top_b,wire_length_um,551619

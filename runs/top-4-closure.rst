@@ -104,4 +104,43 @@ corners (least margin +1.8 ps, register bus out of ``u_monitor_4`` at FF)
 and flat timing passed in both modes (+19.3 ps setup at SS, +3.5 ps hold at
 FF).
 
-The full sign-off of this layout is in the release run (``runs.rst``).
+Release run
+-----------
+
+``make signoff`` from a clean checkout of commit 160ed62 rebuilt this
+layout with the same figures and gave ``SIGNOFF PASS opm_top: 29 passed``
+(``signoff-opm_top.txt``). Against top-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-3
+     - release
+   * - setup at SS (ps)
+     - +49.9
+     - +48.6
+   * - hold at FF (ps)
+     - +4.5
+     - +3.5
+   * - port register skew (ps)
+     - 10.1
+     - 25.0
+   * - static IR drop at the top
+     - 0.49%
+     - 2.21%
+   * - flat setup at SS, hold at FF (ps)
+     - +19.3, +3.0
+     - +19.3, +3.5
+
+Setup and hold are 1.3 and 1.0 ps below top-3. Both follow from the clock
+changes above: the delayed south row and result_ready capture registers
+move the capture and launch edges of the paths through them, and the
+flow repairs hold to its 10 ps margin before routing, which sign-off then
+reads lower. The port register skew rose for the
+same reason (the result_ready capture registers are port registers) and
+stays under the 30 ps window. Sign-off's IR drop at the top rose from
+0.49% to 2.21% with the M6-only abstract: the partitions' current now
+enters through their M6 pins, where the earlier abstract let the analysis
+feed it through every rail. With the partition's 0.44% the block's drop is
+2.65%, under the 3% budget, and the top's share stays under its 2.4%.

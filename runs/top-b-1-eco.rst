@@ -111,9 +111,9 @@ What moved
 ----------
 
 ``make check-eco-count`` compares the components of A's and B's final DEF,
-fill, decap and taps left out (21,393 instances in A's top)::
+fill, decap and taps left out (21,359 instances in A's top)::
 
-    opm_top: 156 added, 233 removed, 170 resized, 108 moved; 589 disturbed, 2.75% against 3.0%
+    opm_top: 156 added, 233 removed, 170 resized, 108 moved; 589 disturbed, 2.76% against 3.0%
 
 The partitions are not touched: B merges the same partition GDS and reads
 the same views, so ``opm_monitor`` has 0 disturbed instances. The 233
@@ -123,3 +123,22 @@ legalization shifted. ``signoff/opm_top_b_except.toml`` lists the removed
 and moved cells for the frozen table's placement item, written by
 ``make top-b-except`` from the ECO's layout. The clock tree, the logic and
 the outline are kept without exception.
+
+Sign-off
+--------
+
+In the release run (``make signoff`` from a clean checkout of commit
+160ed62) the ECO gave the same figures as b-5, and::
+
+    PASS  frozen       5 of 5 items passed, 243 s
+            note: placement: frozen.except allows 341 changes
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS opm_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +25.5 ps at SS, hold +2.5 ps at FF; the equivalence of B's final
+netlist with the RTL passes in sign-off (equiv and rtl) and in
+``make top-b-equivalence``, and flat timing across the levels passes in
+both modes (+10.0 ps setup at SS, +2.4 ps hold at FF). The full excerpt is
+``signoff-opm_top_b.txt``. Hold in B (+2.5 ps) is below stepping A's
+(+3.5 ps) on the same tree: the ECO's hold repair works with no margin,
+so that it touches only what the move broke.
