@@ -234,6 +234,10 @@ drops add.
      - M6 straps
      - 0.6%
 
+In the release run sign-off measured 0.44% in the partition and 2.21% at
+the top, 2.65% in all. Both rest on 3 mW for each SRAM, so they are
+estimates.
+
 Scan
 ----
 
