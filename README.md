@@ -97,7 +97,7 @@ decided something, and `runs/signoff.csv`, the recorded sign-off figures.
 - The bench takes 40 to 47 s on a loaded machine, at or over the 40 s that
   sign-off names for gate-level simulation and mutants.
 - The locked `cells` limits (48,000 partition, 24,000 top) are twice the
-  requirement's estimates; the measured counts are given against both.
+  specification's size estimates; the measured counts are given against both.
 
 `signoff/pending` is empty.
 
@@ -142,7 +142,10 @@ lock,design,bench,coverage,mutants` at both levels, the partition to
 placement with its floorplan and constraint checks, equivalence of the
 synthesized and placed netlists, early sign-off of both levels, and the
 scan shift and reset-from-X checks with their bad cases. Its steps run in
-lanes side by side; in a clean clone on this machine it took 1,431 s with 14 of 14 steps passing, while the release run was using most of the cores.
+lanes side by side; in a clean clone on this machine (15 cores, otherwise idle)
+it took 1,279 s with 14 of 14 steps passing, against the aim
+of 20 minutes. The top's sign-off lane, with its mutant runs, is the
+longest.
 
 `build/` holds every result and is rebuilt from committed files. The hand-off
 notes are in `doc/integration.rst`.
