@@ -10,7 +10,10 @@ export CTS_ARGS = -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew 30
 export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_DELAYED_PARTITIONS = u_monitor_0 u_monitor_1 u_monitor_2 u_monitor_3
+# Delays (ps at the fast corner) of each partition's clock pin against a BUFx12 alone at the pin;
+# see post_cts.tcl.
+export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 5.9 u_monitor_1 7.5 u_monitor_2 3.3 u_monitor_3 2.5 \
+  u_monitor_4 8.2 u_monitor_5 4.3 u_monitor_6 8.4 u_monitor_7 2.4
 export TOP_SDC = $(TOP_ROOT)/constraints/opm_top.sdc
 
 # TIMING REPAIR
