@@ -47,30 +47,33 @@ lappend patch [list NOR2 read_d0 A new:not_old0 B new:select_id]
 lappend patch [list NOR2 not_read_d1 A old_d:1 B new:select_id]
 lappend patch [list INV read_d1 A new:not_read_d1]
 
-# Where synthesis left no net of its own for a select or hold term, the patch makes it from
-# terms that it does find.
+# Where synthesis left no net of its own for a term, or routed it above M4, the patch makes it
+# from terms that it does find. A made term may rest on another made term: each is made before
+# the entries that read it.
 set fallbacks {
   hold_minimum {NOR2 A load_minimum B clear}
   hold_last {NOR2 A load_last B reset}
-  not_top_read {NAND2 A top_access B new:not_access_write}
+  not_top_read {NAND2 A top_access B not_access_write}
+  not_access_write {INV A access_write}
+  top_access {NOR2 A not_access_valid B address_11}
 }
 set derived {}
-foreach entry $patch {
-  foreach {pin source} [lrange $entry 2 end] {
-    if {[string match *:* $source] || [info exists eco_net($source)]} continue
-    if {![dict exists $fallbacks $source]} { error "eco: no net of stepping B carries $source on M1 to M4" }
-    if {[lsearch -exact $derived $source] < 0} { lappend derived $source }
-  }
+proc derive {source} {
+  if {[string match *:* $source] || [info exists ::eco_net($source)] || $source in $::derived} return
+  if {![dict exists $::fallbacks $source]} { error "eco: no net of stepping B carries $source on M1 to M4" }
+  foreach {pin input} [lrange [dict get $::fallbacks $source] 1 end] { derive $input }
+  lappend ::derived $source
 }
-set patch [concat [lmap name $derived {
-  set fallback [dict get $fallbacks $name]
-  list [lindex $fallback 0] $name {*}[lrange $fallback 1 end]
-}] [expr {"not_top_read" in $derived ? [list [list INV not_access_write A access_write]] : {}}] [lmap entry $patch {
+foreach entry $patch {
+  foreach {pin source} [lrange $entry 2 end] { derive $source }
+}
+set patch [lmap entry [concat [lmap name $derived { list [lindex [dict get $fallbacks $name] 0] $name \
+  {*}[lrange [dict get $fallbacks $name] 1 end] }] $patch] {
   set pins [lmap {pin source} [lrange $entry 2 end] {
     list $pin [expr {$source in $derived ? "new:$source" : $source}]
   }]
   list {*}[lrange $entry 0 1] {*}[concat {*}$pins]
-}]]
+}]
 foreach name $derived { puts "eco: $name is made by the patch" }
 
 # Every net of stepping B that the patch joins gets a spare buffer beside its nearest pin, and the
@@ -200,7 +203,7 @@ proc anchor_point {entry} {
 # at the old D net's driver.
 set first {}
 foreach key {address_1 address_3 address_0 address_2 upper_zero top_access access_write
-  turn_0 turn_1 turn_2 load_minimum hold_minimum clear load_last hold_last reset} {
+  not_access_write not_access_valid address_11 turn_0 turn_1 turn_2 load_minimum hold_minimum clear load_last hold_last reset} {
   lappend first {*}[lmap entry $patch { expr {[lindex $entry 1] eq "tap_$key" ? $entry : [continue]} }]
 }
 lappend first {*}[lmap entry $patch {

@@ -31,6 +31,8 @@ hold_last = inv(summary_write | reset)
 
 # READ DECODE
 top_access = access_valid & inv(address[11])
+not_access_valid = inv(access_valid)
+address_11 = address[11]
 not_access_write = inv(access_write)
 top_read = top_access & inv(access_write)
 not_top_read = inv(top_read)
