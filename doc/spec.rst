@@ -240,11 +240,17 @@ and the budgets leave no room for it, because the 239 ps kept inside (30%
 of the period less the 27 ps setup uncertainty) and the 622 ps outside fill
 the period. That side is left to the slack of the flat timing.
 
-The top's tree clocked the south row's port registers up to 30 ps before
-the strip's stage-2 registers that capture their outputs, over the limit
-at FF. One tree buffer ahead of each south-row partition's clock pin moves
-those partitions 12 to 15 ps later at FF, and their inputs keep at least
-14 ps of margin.
+Inside a partition, the registers behind its output ports and those behind
+its tap inputs spread over about 30 ps of its own tree. Each copy therefore
+has a narrow window for its clock pin: late enough for the strip's stage-2
+registers that capture its outputs, early enough for the strip registers
+that launch its inputs (8 to 18 ps wide at FF in release 1.1). Every
+partition gets a tree buffer ahead of its clock pin and, where its window
+asks for more, a front buffer or inverter pair ahead of that; the flow
+picks, for each copy, the pin buffer's size and front chain whose delay at
+FF comes nearest the delay listed for it, which centres the window as the
+flat reading of both levels measured it. The least margin left is under
+1 ps at FF (run record top-5-skew).
 
 The tree also clocked the 68 registers that capture ``result_ready`` about
 75 ps before the mean port arrival, which left stepping B's 416 ps path
