@@ -307,6 +307,39 @@ timing view are estimates.
      - 0
      - 0 cells changed, 50 spares in use
      - signoff-opm_top_b1.txt, top-b1-1-eco.rst
+   * - top-5-a
+     - opm_top, stepping A: front buffers ahead of every partition's clock pin
+     - 6d12312 with the first delay list (working tree)
+     - final; sign-off parasitics and slack only
+     - +53.0
+     - 0
+     - +5.8 at FF; skew across levels -0.6 at FF
+     - not read
+     - not read
+     - 22,896 cells
+     - top-5-skew.rst
+   * - top-5-b
+     - opm_top, steppings A, B and B1: pin buffer and front chain (kept)
+     - 6d12312, a69ca33
+     - final; sign-off parasitics and slack only; own skew and flat checks
+     - A +42.5, B +8.1, B1 +9.6
+     - 0
+     - A +8.0, B +8.2, B1 +7.7 at FF; skew least +0.4 (A), +0.5 (B, B1); flat A +1.7, B +6.8, B1 +6.6
+     - not read
+     - not read
+     - B 632 disturbed (2.75%), B1 51 spares
+     - top-5-skew.rst, top-b1-1-eco.rst
+   * - top-5-c
+     - opm_top, steppings A and B: delays recentred (not kept)
+     - 6d12312 with a second delay list (working tree)
+     - final; sign-off parasitics and slack only
+     - A +43.5, B -5.4
+     - B -54.6
+     - A +6.3 at FF; skew least +1.0 (A)
+     - not read
+     - not read
+     - B 2,064 disturbed (9.0%)
+     - top-5-skew.rst
 
 Outlines at RTL freeze
 ----------------------

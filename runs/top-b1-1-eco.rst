@@ -166,6 +166,70 @@ drives (0.3214 ns against 0.32, 5 pins), so the kept build taps every net
 that the patch joins through a spare buffer. No new path misses hold, so
 no spare buffer was needed for hold.
 
+Rebuilt B: the release build
+----------------------------
+
+Stepping A was rebuilt with a clock delay ahead of every partition (run
+record top-5-skew), and B with it (632 disturbed, 2.75%). In that B the
+only net that carries the top read select (``top_access``) runs up to M5,
+so the ECO stopped: ``no net of stepping B carries top_access on M1 to
+M4``. The fallbacks may now rest on one another, and the patch makes
+``top_access`` as the NOR2 of the inverted ``access_valid`` and address
+bit 11, both found on M1 to M4 (``eco/opm_top_b1_nets.txt``), and
+``not_top_read`` from it as before. ``not_access_write`` is now B's own
+net, tapped, where the first build made it with an inverter. The patch
+then takes 51 spares in 10 clusters (01 to 04, 06, 07, 09, 10, 11 and 16)
+and changes 87 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Patch
+     - Twice the patch
+     - In the 14 near clusters
+     - In the 19 clusters within 30 um
+   * - SDFHx1
+     - 6
+     - 12
+     - 28
+     - 38
+   * - AOI22x1
+     - 6
+     - 12
+     - 14
+     - 19
+   * - NAND2x1
+     - 9
+     - 18
+     - 28
+     - 38
+   * - NOR2x1
+     - 8
+     - 16
+     - 28
+     - 38
+   * - INVx2
+     - 7
+     - 14
+     - 56
+     - 76
+   * - BUFx2
+     - 15
+     - 30
+     - 28
+     - 38
+
+The 14 clusters placed among the control registers hold this patch twice
+over in every kind but the buffers (28 against 30); the 19 clusters within
+30 um of those registers hold it twice over in every kind. The masks
+changed are M1 to M4 and V1 to V3 (``compare_layers.py`` on the release
+build: 86 nets on M1, 87 on M2, 76 on M3, 65 on M4; V4 and M5 to M9 and
+V5 to V9 unchanged). Sign-off's parasitics and slack checks on that build
+read setup +9.6 ps at SS and hold +7.7 ps at FF; clock skew across the
+levels and flat timing pass (least skew margin +0.5 ps at FF, flat setup
++7.1 ps at SS, flat hold +6.6 ps at FF).
+
 Not run here
 ------------
 
