@@ -327,15 +327,18 @@ check-flat-timing-b-bad:
 # PICTURES
 # OpenROAD leaves the cells and wires out of a picture drawn at under 0.2 um a pixel, so the
 # pictures are drawn at that and scaled down.
-PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef) $(PARTITION_VIEWS)/opm_monitor.lef
-PICTURE = LEFS='$(PICTURE_LEFS)' DEF=$(1) IMAGE=$(BUILD)/pictures/$(notdir $(2)) RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+# The partition is drawn from its own DEF, without its abstract.
+PICTURE_CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+PICTURE_LEFS = $(PICTURE_CELL_LEFS) $(PARTITION_VIEWS)/opm_monitor.lef
+PICTURE = LEFS='$(or $(3),$(PICTURE_LEFS))' DEF=$(1) IMAGE=$(BUILD)/pictures/$(notdir $(2)) RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
   openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/pictures/$(basename $(notdir $(2))).log 2>&1 && \
   convert $(BUILD)/pictures/$(notdir $(2)) -resize 755x $(2)
 
 .PHONY: pictures
-pictures: top-final top-b top-b1
+pictures: monitor-final top-final top-b top-b1
 	mkdir -p $(BUILD)/pictures
+	$(call PICTURE,$(MONITOR)/final/opm_monitor.def,doc/images/opm_monitor_routed.png,$(PICTURE_CELL_LEFS))
 	$(call PICTURE,$(TOP)/final/opm_top.def,doc/images/opm_top_routed.png)
 	$(call PICTURE,$(BUILD)/opm_top_b/final/opm_top.def,doc/images/opm_top_b_routed.png)
 	$(call PICTURE,$(BUILD)/opm_top_b1/final/opm_top.def,doc/images/opm_top_b1_routed.png)
