@@ -17,34 +17,51 @@ opm_monitor,wire_length_um,282073
 opm_top,bench_cycles,20586
 opm_top,bench_dropped_ppm,8
 opm_top,bench_symbols_per_cycle,4
-opm_top,cell_area_um2,3261.06
+opm_top,cell_area_um2,3297.81
 opm_top,core_area_um2,181455
 opm_top,die_area_um2,181455
 opm_top,excepted_endpoints,472
 opm_top,exceptions,18
-opm_top,hold_slack_ns,0.006691
+opm_top,hold_slack_ns,0.008045
 opm_top,max_delays_ns,0.888
 opm_top,multicycles,23
 opm_top,period_ns,0.888
-opm_top,power_mw,711.24
-opm_top,setup_slack_ns,0.044516
+opm_top,power_mw,711.592
+opm_top,setup_slack_ns,0.042452
 opm_top,synth_cells,11707
 opm_top,timed_endpoints,20226
-opm_top,wire_length_um,560735
+opm_top,wire_length_um,561638
+opm_top_b,bench_cycles,20586
+opm_top_b,bench_dropped_ppm,8
+opm_top_b,bench_symbols_per_cycle,4
+opm_top_b,cell_area_um2,3293.3
+opm_top_b,core_area_um2,181455
+opm_top_b,die_area_um2,181455
+opm_top_b,excepted_endpoints,472
+opm_top_b,exceptions,18
+opm_top_b,hold_slack_ns,0.008224
+opm_top_b,max_delays_ns,0.888
+opm_top_b,multicycles,23
+opm_top_b,period_ns,0.888
+opm_top_b,power_mw,711.62
+opm_top_b,setup_slack_ns,0.008052
+opm_top_b,synth_cells,11707
+opm_top_b,timed_endpoints,20226
+opm_top_b,wire_length_um,559894
 opm_top_b1,bench_cycles,20586
 opm_top_b1,bench_dropped_ppm,8
 opm_top_b1,bench_symbols_per_cycle,4
-opm_top_b1,cell_area_um2,3255.77
+opm_top_b1,cell_area_um2,3293.3
 opm_top_b1,core_area_um2,181455
 opm_top_b1,die_area_um2,181455
 opm_top_b1,excepted_endpoints,472
 opm_top_b1,exceptions,18
-opm_top_b1,hold_slack_ns,0.007051
+opm_top_b1,hold_slack_ns,0.00771
 opm_top_b1,max_delays_ns,0.888
 opm_top_b1,multicycles,23
 opm_top_b1,period_ns,0.888
-opm_top_b1,power_mw,16.8551
-opm_top_b1,setup_slack_ns,0.003218
+opm_top_b1,power_mw,711.623
+opm_top_b1,setup_slack_ns,0.009643
 opm_top_b1,synth_cells,11664
 opm_top_b1,timed_endpoints,20238
-opm_top_b1,wire_length_um,560720
+opm_top_b1,wire_length_um,561082
