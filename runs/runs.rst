@@ -340,6 +340,50 @@ timing view are estimates.
      - not read
      - B 2,064 disturbed (9.0%)
      - top-5-skew.rst
+   * - release-1.1-2
+     - opm_monitor
+     - 27a813c, clean checkout (make signoff)
+     - final; full sign-off: SIGNOFF PASS, 28 checks
+     - +27.0
+     - 0
+     - +5.4 at FF
+     - not read; sign-off's routing check passes
+     - 0
+     - 40,662 cells, 52.4% placed
+     - signoff-opm_monitor.txt
+   * - release-1.1-2
+     - opm_top, stepping A
+     - 27a813c, clean checkout (make signoff)
+     - final; full sign-off: SIGNOFF PASS, 29 checks
+     - +42.5
+     - 0
+     - +8.0 at FF; flat +1.7; skew across levels least +0.4
+     - not read; sign-off's routing check passes
+     - 0
+     - 22,939 cells, die 604.4 x 300.2
+     - signoff-opm_top.txt, top-5-skew.rst
+   * - release-1.1-2
+     - opm_top_b, stepping B
+     - 27a813c, clean checkout (make signoff)
+     - ECO final; full sign-off: SIGNOFF PASS, 30 checks
+     - +8.1
+     - 0
+     - +8.2 at FF; flat +6.8
+     - not read; sign-off's routing check passes
+     - 0
+     - 632 disturbed (2.75%)
+     - signoff-opm_top_b.txt, top-5-skew.rst
+   * - release-1.1-2
+     - opm_top_b1, stepping B1
+     - 27a813c, clean checkout (make signoff)
+     - ECO final; full sign-off: SIGNOFF PASS, 30 checks
+     - +9.6
+     - 0
+     - +7.7 at FF; flat +6.6; skew across levels least +0.5
+     - not read; sign-off's routing check passes
+     - 0
+     - 0 cells changed, 51 spares in use
+     - signoff-opm_top_b1.txt, top-b1-1-eco.rst
 
 Outlines at RTL freeze
 ----------------------

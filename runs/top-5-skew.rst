@@ -142,3 +142,14 @@ The margins are small: +0.4 ps at FF on the dump stream out of copy 0 and
 window itself is the partition's: a tree that kept the port registers within
 10 ps of each other would widen it by about 20 ps. That needs a partition
 rebuild and is left for a later release.
+
+Release run
+-----------
+
+The clean ``make signoff`` of 27a813c rebuilt the kept layouts: stepping B
+matched the digest of its base layers written from the kept build, and the
+figures are those of the kept row. Clock skew across the levels passed at
+SS and FF for A (least +0.4 ps at FF) and B1 (least +0.5 ps at FF); flat
+timing passed for A (setup +33.2 ps at SS, hold +1.7 ps at FF), B (+7.6,
++6.8) and B1 (+7.1, +6.6). All four levels signed off
+(``runs/signoff-*.txt``).
