@@ -195,7 +195,7 @@ check-spares-bad:
 .PHONY: check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad
 own-checks-b: top-b
 	$(MAKE) check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad top-b-equivalence \
-	  check-flat-timing-b check-flat-timing-b-bad check-spares-top-b
+	  check-flat-timing-b check-flat-timing-b-bad check-clock-skew-b check-spares-top-b
 
 TOP_B_FLOORPLAN_CHECK := python3 scripts/check_top_floorplan.py --pins eco/pins_b.csv --stepping b \
   --lef $(PARTITION_VIEWS)/opm_monitor.lef $(MONITOR_LEFS)
@@ -305,6 +305,11 @@ check-flat-timing-b1:
 
 check-clock-skew-b1:
 	$(MAKE) check-clock-skew FLAT_TOP=$(BUILD)/signoff/opm_top_b1 SKEW=$(BUILD)/checks/clock_skew_b1
+
+# Stepping B keeps A's tree, but its ECO reroutes nets beside it.
+.PHONY: check-clock-skew-b
+check-clock-skew-b:
+	$(MAKE) check-clock-skew FLAT_TOP=$(BUILD)/signoff/opm_top_b SKEW=$(BUILD)/checks/clock_skew_b
 
 # The chains are stepping A's, so its chain report serves with stepping B1's routed database.
 check-scan-top-b1: top-b1

@@ -49,7 +49,8 @@ below it). The own checks' summary lines are in
 `runs/own-checks-release.txt`. Every own check passed on the design; two
 bad cases did not (see Open items), and were fixed after the run.
 Commits after 27a813c change records, pictures, the README, the picture
-target, the excerpt script and those two bad cases only.
+target, the excerpt script, those two bad cases and B's clock skew
+check in `own-checks-b` only.
 
 The clock fix of this release: every partition's clock pin now has a tree
 buffer and a front chain sized to centre the copy's window between the
@@ -99,7 +100,7 @@ for hold; "flat" is the own check that times both levels flat.
 | tap input delay | A 400 ps, B and B1 485 ps | the top's flow builds the tap paths for 485 ps; B's and B1's worst setup paths are tap inputs |
 | result stream delays | A 355 ps, B and B1 445 ps in and out | sign-off slack passes at all three |
 | APB delays | 4.0 ns | in the SDC; slack passes |
-| clock skew across levels | launch flop's clock-to-output less 8 ps (Specification, Clocks and budgets) | passes at SS and FF for A and B1 in the release run (B's layout shares A's tree and passed in run top-5-b); least margin at FF +0.4 ps (A) and +0.5 ps (B1), on the dump stream and register bus out of the partitions |
+| clock skew across levels | launch flop's clock-to-output less 8 ps (Specification, Clocks and budgets) | passes at SS and FF for A and B1 in the release run, and for B on the release build with the check added after it; least margin at FF +0.4 ps (A) and +0.5 ps (B, B1), on the dump stream and register bus out of the partitions |
 | SLVT share | at most 32% of cells | partition 3.7%, top 0.0%, whole block 3.5% |
 | partition utilization | 52% | 52.4% placed |
 | channels between partitions | at most 12 um | 11.8 um between columns, 10.8 um between rows |
