@@ -209,10 +209,9 @@ synthesized and placed netlists, early sign-off of both levels, the scan
 shift and reset-from-X checks, and the bad cases of the own checks. Its
 steps run in lanes side by side. For release 1.0 a clean clone on this
 machine (15 cores, otherwise idle) took 1,279 s with 14 of 14 steps. The
-release-1.1 CI has 22 steps; its run on 06ab04b, the last commit before the
-clock fix, passed in 1,231 s. The changes since then lie in the top's
-clock tree stage, B1's ECO and the own checks of `make signoff`, none of
-which CI runs; the whole CI was not timed again on the release commit.
+release-1.1 CI has 22 steps: `make ci` in a clean clone of 43fb7c8 on this
+machine passed 22 of 22 in 1,278 s (the top's sign-off lane is the
+longest), with one 4-thread check running beside it for 5 minutes.
 
 `build/` holds every result and is rebuilt from committed files. The hand-off
 notes are in `doc/integration.rst`.
