@@ -129,10 +129,12 @@ of this run at all four levels.
 - Flat hold at FF is +1.7 ps at A, on `result_ready` into the skid
   register, against +8.0 ps in the top's own sign-off: flat timing counts
   the port budgets from the mean clock arrival over both levels.
-- Margin lost to the spares: the partition's hold is +5.4 ps at FF
-  (release 1.0: +9.9 ps), on a tap input, and stepping B's setup is
-  +8.1 ps (release 1.0: +25.5 ps), on tap inputs into stage 1
-  (`runs/spares-1.rst`).
+- Margin given away against release 1.0, which the release asked not to
+  do: the partition's hold is +5.4 ps at FF (release 1.0: +9.9 ps), on a
+  tap input; stepping A's setup is +42.5 ps (+49.9 ps); stepping B's setup
+  is +8.1 ps (+25.5 ps), on tap inputs into stage 1 (`runs/spares-1.rst`).
+  The partition's setup (+27.0 ps against +18.0 ps) and A's hold (+8.0 ps
+  against +4.5 ps) gained. This item is not closed.
 - Stepping B's ECO is sensitive to A's layout: of the top layouts built
   while the clock delays were set, one gave a B with 9.0% of its cells
   disturbed and -5.4 ps of setup, another 3.43%; the kept one gives
