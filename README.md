@@ -29,7 +29,9 @@ Release 1.1 adds spare cells to both levels and stepping B1. Its A and B
 replace release 1.0's in the hand-off; release 1.0 stays buildable from
 its release commit 160ed62.
 
-**Release 1.1 is signed off at commit 27a813c.** One `make signoff` from a
+**Release 1.1 is signed off at commit 27a813c**, with one aim of the
+release not met: it gave away some margin against release 1.0 (Open
+items). One `make signoff` from a
 clean checkout of 27a813c, with an empty `build/`, built every level to GDS
 with both ECOs (stepping B matched the committed digest of its base
 layers), ran the sign-off command on each level, the three tops side by
