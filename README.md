@@ -49,7 +49,8 @@ kit, no `[[rebuilt]]` view or `[[fault]]` listed, nothing frozen at the
 partition and at A, and the partition's `levels` has no hardened block
 below it). The own checks' summary lines are in
 `runs/own-checks-release.txt`. Every own check passed on the design; two
-bad cases did not (see Open items), and were fixed after the run.
+bad cases did not (see Open items); fixed, they fail as planted in a
+rerun of the own checks on the release build.
 Commits after 27a813c change records, pictures, the README, the picture
 target, the excerpt script, those two bad cases and B's clock skew
 check in `own-checks-b` only.
@@ -160,9 +161,11 @@ of this run at all four levels.
 - The release run's bad cases of flat timing and clock skew failed to plant
   their fault: each named the partition's clock root buffer, which its tree
   no longer has since the spares. Both now delay every load of the copy's
-  clock pin (found by query), and with the cases of commit 4d6b16f, run on
-  the release build, both fail as expected. `make signoff` at 27a813c therefore ended with
-  an error in `own-checks` and `own-checks-b` on those two bad cases alone.
+  clock pin (found by query). `make signoff` at 27a813c ended with an
+  error in `own-checks` and `own-checks-b` on those two bad cases alone.
+  The own checks run again at 2164319 on the release build ended with
+  exit 0 in 693 s: every design check passed and every bad case failed as
+  planted (`runs/own-checks-release.txt`).
 
 `signoff/pending` is empty: nothing that a sign-off check or an own check
 judges is open. `tb/pending` does not exist.
