@@ -124,6 +124,23 @@ MONITOR_BACKEND_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath flow/opm_monitor/route.mk
   DONT_USE_CELLS='$(MONITOR_DONT_USE)'
 MONITOR_LOGS = $(MONITOR)/orfs/logs/asap7/opm_monitor/base
 MONITOR_BACKEND_INPUTS := $(MONITOR_FLOW_INPUTS) flow/opm_monitor/route.mk flow/opm_monitor/constraints.tcl
+# The hold ECO after routing (flow/hold_eco.tcl) runs only with HOLD_ECO=on: it is on trial and
+# not in release 1.1's flow. Its layers, the hold slack (ps, at FF) that it aims for, and the
+# inputs whose minimum delay it counts from the reference register's arrival.
+HOLD_ECO ?= off
+MONITOR_HOLD_ECO_LAYERS := M2-M6
+MONITOR_HOLD_ECO_MARGIN := 10
+MONITOR_HOLD_ECO_INPUTS := core_rst_n tap_valid tap_data[*] win_start win_freeze reg_valid reg_write reg_addr[*] \
+  reg_wdata[*] dump_credit scan_in[*]
+ifeq ($(HOLD_ECO),on)
+MONITOR_HOLD_ECO_FILES := flow/hold_eco.tcl
+MONITOR_HOLD_ECO_STEP = HOLD_ECO_DB=$(MONITOR)/route/opm_monitor.odb HOLD_ECO_LIBS='$(MONITOR_FAST_LIBS)' HOLD_ECO_SDC=constraints/opm_monitor.sdc \
+  HOLD_ECO_RULES=$(MONITOR_PLATFORM)/rcx_patterns.rules HOLD_ECO_LAYERS=$(MONITOR_HOLD_ECO_LAYERS) \
+  HOLD_ECO_MARGIN=$(MONITOR_HOLD_ECO_MARGIN) HOLD_ECO_REPORTS=$(MONITOR)/route/hold_eco \
+  HOLD_ECO_DONT_USE='$(MONITOR_DONT_USE)' HOLD_ECO_INPUTS='$(MONITOR_HOLD_ECO_INPUTS)' \
+  HOLD_ECO_FILL_CELLS='$(shell $(MONITOR_BACKEND_ORFS) print-FILL_CELLS | sed 's/^FILL_CELLS: //')' \
+  $(PNR) -threads $(THREADS) -exit flow/hold_eco.tcl 2>&1 | tee $(MONITOR)/route/hold_eco.log
+endif
 
 define MONITOR_CTS
 rm -rf $(MONITOR)/cts
@@ -141,6 +158,7 @@ cp $(MONITOR)/cts/opm_monitor.odb $(MONITOR_RESULTS)/4_cts.odb
 $(MONITOR_BACKEND_ORFS) do-route
 cp $(MONITOR_RESULTS)/5_route.odb $(MONITOR)/route/opm_monitor.odb
 cp $(MONITOR_LOGS)/5_1_grt.log $(MONITOR_LOGS)/5_2_route.log $(MONITOR)/route/
+$(MONITOR_HOLD_ECO_STEP)
 endef
 
 define MONITOR_FINAL
@@ -168,7 +186,7 @@ $(MONITOR)/cts/opm_monitor.odb: $(MONITOR)/stamps/cts
 
 monitor-route: $(MONITOR)/route/opm_monitor.odb
 
-$(MONITOR)/stamps/route: $(MONITOR)/cts/opm_monitor.odb $(MONITOR_BACKEND_INPUTS) FORCE
+$(MONITOR)/stamps/route: $(MONITOR)/cts/opm_monitor.odb $(MONITOR_BACKEND_INPUTS) $(MONITOR_HOLD_ECO_FILES) FORCE
 	$(file >$@.command,$(MONITOR_ROUTE))
 	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
 

@@ -9,9 +9,10 @@ TOP_PIN := taskset -c $(TOP_CPUS)
 
 TOP_CONFIG := $(abspath flow/opm_top/config.mk)
 TOP_RESULTS = $(TOP)/orfs/results/asap7/opm_top/base
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 TOP_ORFS = $(TOP_PIN) $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP)/orfs) \
   PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*'
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_ENV = PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) TOP_DB=$(abspath $(TOP)/place/opm_top.odb) \
   TOP_REPORTS=$(abspath $(TOP)/reports) TOP_SDC=$(abspath constraints/opm_top.sdc)
 
@@ -103,9 +104,29 @@ top-early: $(TOP)/place/opm_top.def
 # database that the stage before saved, so a change reruns only the stages from it on.
 TOP_BACKEND_ORFS = $(TOP_PIN) $(ORFS) DESIGN_CONFIG=$(abspath flow/opm_top/route.mk) WORK_HOME=$(abspath $(TOP)/orfs) \
   PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) TOP_ROUTER_TCL=$(abspath tools/top_router.tcl) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*'
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_LOGS = $(TOP)/orfs/logs/asap7/opm_top/base
 TOP_BACKEND_INPUTS := $(TOP_FLOW_INPUTS) flow/opm_top/route.mk flow/opm_top/constraints.tcl tools/top_router.tcl
+TOP_FLOW_LIST = $(shell $(TOP_BACKEND_ORFS) print-$(1) | sed 's/^$(1): //')
+# The hold ECO after routing runs only with HOLD_ECO=on (see monitor.mk). Its layers, and the
+# inputs whose hold buffer chains it trims down to TOP_HOLD_ECO_TRIM_KEEP (ps) of hold slack at
+# FF. It pads no other end (margin none): the flow's repair before routing holds the top, and
+# padding the result stream would take the setup that stepping B's budgets need.
+TOP_HOLD_ECO_LAYERS := M2-M7
+TOP_HOLD_ECO_MARGIN := none
+TOP_HOLD_ECO_TRIM_INPUTS := tap_valid[*] tap_data[*]
+TOP_HOLD_ECO_TRIM_KEEP := 14
+ifeq ($(HOLD_ECO),on)
+TOP_HOLD_ECO_FILES := flow/hold_eco.tcl
+TOP_HOLD_ECO_STEP = HOLD_ECO_DB=$(TOP)/route/opm_top.odb HOLD_ECO_SDC=constraints/opm_top.sdc HOLD_ECO_REPORTS=$(TOP)/route/hold_eco \
+  HOLD_ECO_LIBS='$(call TOP_FLOW_LIST,FAST_LIB_FILES)' HOLD_ECO_RULES='$(call TOP_FLOW_LIST,RCX_RULES)' \
+  HOLD_ECO_FILL_CELLS='$(call TOP_FLOW_LIST,FILL_CELLS)' HOLD_ECO_DONT_USE='$(TOP_DONT_USE)' \
+  HOLD_ECO_LAYERS=$(TOP_HOLD_ECO_LAYERS) HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) \
+  HOLD_ECO_TRIM_INPUTS='$(TOP_HOLD_ECO_TRIM_INPUTS)' HOLD_ECO_TRIM_KEEP=$(TOP_HOLD_ECO_TRIM_KEEP) \
+  HOLD_ECO_INPUTS='$(TOP_HOLD_ECO_TRIM_INPUTS) result_ready' \
+  HOLD_ECO_ROUTER_TCL=tools/top_router.tcl $(TOP_PIN) $(PNR) -threads $(THREADS) -exit flow/hold_eco.tcl 2>&1 \
+  | tee $(TOP)/route/hold_eco.log
+endif
 PARTITION_GDS := $(wildcard $(MONITOR)/final/opm_monitor.gds)
 
 .PHONY: top-cts top-route top-final
@@ -147,12 +168,13 @@ $(TOP_BACKEND_ORFS) do-route
 cp $(TOP_RESULTS)/5_route.odb $(TOP)/route/opm_top.odb
 cp $(TOP_RESULTS)/5_route.sdc $(TOP)/route/opm_top.sdc
 cp $(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_2_route.log $(TOP)/route/
+$(TOP_HOLD_ECO_STEP)
 $(call TOP_STAGE_REPORT,route,extracted)
 endef
 
 top-route: $(TOP)/route/opm_top.odb
 
-$(TOP)/stamps/route: $(TOP)/cts/opm_top.odb $(TOP_BACKEND_INPUTS) flow/opm_top/report_stage.tcl FORCE
+$(TOP)/stamps/route: $(TOP)/cts/opm_top.odb $(TOP_BACKEND_INPUTS) flow/opm_top/report_stage.tcl $(TOP_HOLD_ECO_FILES) FORCE
 	$(file >$@.command,$(TOP_ROUTE))
 	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
 
