@@ -19,3 +19,12 @@ unset_case_analysis [get_ports scan_en]
 # Stepping B's ECO gives the tap inputs 485 ps outside, against stepping A's 400. The flow builds
 # the tap paths for the larger budget from the start, so that the ECO need not repair them.
 set_input_delay {*}[at_mean_arrival core_clk] -max 485 [get_ports {tap_valid[*] tap_data[*]}]
+
+# STEPPING B'S RESULT STREAM BUDGETS
+# Stepping B's ECO gives result_ready and the result outputs 445 ps outside, against stepping A's
+# 355, and rebuilds only the wires and port buffers to the moved pins. With MARGIN_FLOW=on the
+# flow builds the logic behind those pins for B's budgets from the start.
+if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
+  set_input_delay {*}[at_mean_arrival core_clk] -max 445 [get_ports result_ready]
+  set_output_delay {*}[at_mean_arrival core_clk] -max 445 [get_ports {result_valid result_data[*]}]
+}
