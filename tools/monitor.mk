@@ -124,22 +124,33 @@ MONITOR_BACKEND_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath flow/opm_monitor/route.mk
   DONT_USE_CELLS='$(MONITOR_DONT_USE)'
 MONITOR_LOGS = $(MONITOR)/orfs/logs/asap7/opm_monitor/base
 MONITOR_BACKEND_INPUTS := $(MONITOR_FLOW_INPUTS) flow/opm_monitor/route.mk flow/opm_monitor/constraints.tcl
-# The hold ECO after routing (flow/hold_eco.tcl) runs only with HOLD_ECO=on: it is on trial and
-# not in release 1.1's flow. Its layers, the hold slack (ps, at FF) that it aims for, and the
-# inputs whose minimum delay it counts from the reference register's arrival.
-HOLD_ECO ?= off
+# MARGIN FLOW
+# MARGIN_FLOW=on adds the steps that won back release 1.0's margins in trials (run record
+# margin-1): here, a hold ECO after routing (flow/hold_eco.tcl) and SLVT cells back to LVT
+# (flow/vt_recover.tcl); at the top, see top.mk. Off, the flow is release 1.1's, which stepping B
+# needs until its ECO holds its setup margin on every layout of A.
+MARGIN_FLOW ?= off
+# The hold ECO's layers, the hold slack (ps, at FF) that it aims for, and the inputs whose minimum
+# delay it counts from the reference register's arrival. SLVT cells whose setup slack at SS stays
+# at or above MONITOR_VT_RECOVER_SLACK (ps) go back to LVT.
+MONITOR_VT_RECOVER_SLACK := 60
 MONITOR_HOLD_ECO_LAYERS := M2-M6
-MONITOR_HOLD_ECO_MARGIN := 10
+MONITOR_HOLD_ECO_MARGIN := 12
 MONITOR_HOLD_ECO_INPUTS := core_rst_n tap_valid tap_data[*] win_start win_freeze reg_valid reg_write reg_addr[*] \
   reg_wdata[*] dump_credit scan_in[*]
-ifeq ($(HOLD_ECO),on)
-MONITOR_HOLD_ECO_FILES := flow/hold_eco.tcl
-MONITOR_HOLD_ECO_STEP = HOLD_ECO_DB=$(MONITOR)/route/opm_monitor.odb HOLD_ECO_LIBS='$(MONITOR_FAST_LIBS)' HOLD_ECO_SDC=constraints/opm_monitor.sdc \
+ifeq ($(MARGIN_FLOW),on)
+MONITOR_HOLD_ECO_FILES := flow/hold_eco.tcl flow/vt_recover.tcl
+define MONITOR_HOLD_ECO_STEP
+HOLD_ECO_DB=$(MONITOR)/route/opm_monitor.odb HOLD_ECO_LIBS='$(MONITOR_FAST_LIBS)' HOLD_ECO_SDC=constraints/opm_monitor.sdc \
   HOLD_ECO_RULES=$(MONITOR_PLATFORM)/rcx_patterns.rules HOLD_ECO_LAYERS=$(MONITOR_HOLD_ECO_LAYERS) \
   HOLD_ECO_MARGIN=$(MONITOR_HOLD_ECO_MARGIN) HOLD_ECO_REPORTS=$(MONITOR)/route/hold_eco \
   HOLD_ECO_DONT_USE='$(MONITOR_DONT_USE)' HOLD_ECO_INPUTS='$(MONITOR_HOLD_ECO_INPUTS)' \
   HOLD_ECO_FILL_CELLS='$(shell $(MONITOR_BACKEND_ORFS) print-FILL_CELLS | sed 's/^FILL_CELLS: //')' \
   $(PNR) -threads $(THREADS) -exit flow/hold_eco.tcl 2>&1 | tee $(MONITOR)/route/hold_eco.log
+VT_RECOVER_DB=$(MONITOR)/route/opm_monitor.odb VT_RECOVER_LIBS='$(MONITOR_SLOW_LIBS)' VT_RECOVER_SDC=constraints/opm_monitor.sdc \
+  VT_RECOVER_RULES=$(MONITOR_PLATFORM)/rcx_patterns.rules VT_RECOVER_SLACK=$(MONITOR_VT_RECOVER_SLACK) \
+  $(PNR) -threads $(THREADS) -exit flow/vt_recover.tcl 2>&1 | tee $(MONITOR)/route/vt_recover.log
+endef
 endif
 
 define MONITOR_CTS

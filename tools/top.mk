@@ -108,16 +108,19 @@ TOP_BACKEND_ORFS = $(TOP_PIN) $(ORFS) DESIGN_CONFIG=$(abspath flow/opm_top/route
 TOP_LOGS = $(TOP)/orfs/logs/asap7/opm_top/base
 TOP_BACKEND_INPUTS := $(TOP_FLOW_INPUTS) flow/opm_top/route.mk flow/opm_top/constraints.tcl tools/top_router.tcl
 TOP_FLOW_LIST = $(shell $(TOP_BACKEND_ORFS) print-$(1) | sed 's/^$(1): //')
-# The hold ECO after routing runs only with HOLD_ECO=on (see monitor.mk). Its layers, and the
-# inputs whose hold buffer chains it trims down to TOP_HOLD_ECO_TRIM_KEEP (ps) of hold slack at
-# FF. It pads no other end (margin none): the flow's repair before routing holds the top, and
-# padding the result stream would take the setup that stepping B's budgets need.
+# With MARGIN_FLOW=on (see monitor.mk) the top's repair after the tree aims setup 40 ps above
+# zero and builds the result stream for stepping B's budgets (flow/opm_top/route.mk and
+# constraints.tcl), and a hold ECO runs after routing. Its layers, and the inputs whose hold
+# buffer chains it trims down to TOP_HOLD_ECO_TRIM_KEEP (ps) of hold slack at FF. It pads no other
+# end (margin none): the flow's repair before routing holds the top, and padding the result
+# stream would take the setup that stepping B's budgets need.
 TOP_HOLD_ECO_LAYERS := M2-M7
 TOP_HOLD_ECO_MARGIN := none
 TOP_HOLD_ECO_TRIM_INPUTS := tap_valid[*] tap_data[*]
 TOP_HOLD_ECO_TRIM_KEEP := 14
-ifeq ($(HOLD_ECO),on)
+ifeq ($(MARGIN_FLOW),on)
 TOP_HOLD_ECO_FILES := flow/hold_eco.tcl
+TOP_BACKEND_ORFS += MARGIN_FLOW=on
 TOP_HOLD_ECO_STEP = HOLD_ECO_DB=$(TOP)/route/opm_top.odb HOLD_ECO_SDC=constraints/opm_top.sdc HOLD_ECO_REPORTS=$(TOP)/route/hold_eco \
   HOLD_ECO_LIBS='$(call TOP_FLOW_LIST,FAST_LIB_FILES)' HOLD_ECO_RULES='$(call TOP_FLOW_LIST,RCX_RULES)' \
   HOLD_ECO_FILL_CELLS='$(call TOP_FLOW_LIST,FILL_CELLS)' HOLD_ECO_DONT_USE='$(TOP_DONT_USE)' \
