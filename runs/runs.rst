@@ -384,6 +384,28 @@ timing view are estimates.
      - 0
      - 0 cells changed, 51 spares in use
      - signoff-opm_top_b1.txt, top-b1-1-eco.rst
+   * - margin-1-m
+     - opm_monitor: hold ECO after routing at FF (margin 12), SLVT back to LVT (trials m-1 to m-7)
+     - working trees 9752489 to 8c2bde5 (MARGIN_FLOW=on)
+     - final; sign-off slack and electrical only
+     - +19.2
+     - 0
+     - +11.0 at FF
+     - not read
+     - not read
+     - 28 buffers added, 17 resized, 829 SLVT cells to LVT (1.7% SLVT)
+     - margin-1.rst
+   * - margin-1-w
+     - opm_top, steppings A and B on margin-1-m: repair aimed 40 ps up, result stream for B's budgets, tap hold chains trimmed (trials t-1 to w-5)
+     - working trees 9752489 to 8c2bde5 (MARGIN_FLOW=on)
+     - final; sign-off slack and electrical only; own skew check on A
+     - A +74.5 to +82.6; B -1.7 to +0.5 (result_ready)
+     - 0 at A; B fails on result_ready (w-5)
+     - A +4.4 to +7.1, B +4.3 to +7.1 at FF; skew across levels -10.4 at FF (A)
+     - not read
+     - not read
+     - B 656 to 716 disturbed (2.81% to 3.06%)
+     - margin-1.rst
 
 Outlines at RTL freeze
 ----------------------

@@ -1,0 +1,225 @@
+Margin against release 1.0
+==========================
+
+Release 1.1 signed off with less margin than release 1.0 at three figures:
+the partition's hold (+5.4 ps against +9.9 ps), stepping A's setup (+42.5
+ps against +49.9 ps) and stepping B's setup (+8.1 ps against +25.5 ps). Its
+SLVT share also rose (partition 3.7% against 3.2%, whole block 3.5% against
+3.0%). This record follows the trials that went after them. None of them is
+in the release flow: the steps that worked are kept behind the make switch
+``MARGIN_FLOW=on`` (off by default), because stepping B's setup and the
+clock skew across the levels are not held on the layouts that they give.
+
+Every trial was built from working trees between 9752489 and 8c2bde5, as
+stated in its row, and timed by sign-off's slack and electrical checks alone
+(``signoff run --only slack,electrical``, in a folder of its own); the own
+checks named were run on those folders. No trial had a full sign-off.
+Figures in ps; setup at SS, hold at the worst corner (FF in every case).
+
+Causes
+------
+
+Partition hold. The worst hold paths are tap inputs into their port
+registers. The partition's tree clocks some of those registers far after
+the register that the port budgets count from: in the first trial below
+``tap_data_port[51]`` was clocked 47 ps after it at FF. The flow repairs
+hold at global route, on estimated wires, and sign-off read the inputs 17
+to 25 ps short of what that repair aimed for.
+
+The router's timer and sign-off disagree on input paths. With the
+partition's SDC and FF alone loaded, the timer picks a reference register
+whose earliest clock arrival it reads as 121.4 ps (sign-off's report: 120.9
+ps for its own pick), but starts the input's minimum delay at 112.2 ps; on
+``tap_data[71]`` it read hold -4.2 ps where sign-off read +5.4 ps. With
+both corners loaded in one session it read the inputs better instead (+8.9
+ps worst over the design where sign-off read +5.4 ps), since the reference
+register then takes the slow corner's latency.
+
+Stepping B's setup. In release 1.1 B's worst paths were tap inputs: the
+flow's hold repair before routing padded them far past their need (the
+five worst setup paths, +8.1 to +9.6 ps, had +32.3 to +33.6 ps of hold at
+FF). Once those are mended, B's worst path is ``result_ready`` from the
+moved pin: about 130 ps of repeaters over the wire, then some 200 ps of
+logic (NOR2, OR2x6 at a fanout of 11, OR2, OA331, inverter) into the 68
+capture registers, which are clocked about 60 ps before the reference
+register at SS (5% derates on some 640 ps of insertion).
+
+Stepping A's setup. The worst paths are the alarm aggregation's adders
+(``drop_sum``, ``alarm_status``). The flow's repair aims at zero, and its
+estimate reads them 10 to 25 ps worse than sign-off does.
+
+Partition trials
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Cells changed
+     - Setup
+     - Hold
+     - Outcome
+   * - m-1
+     - inputs repaired 30 ps (not 20) below the SDC's minimum at global route
+     - (flow)
+     - +23.2
+     - +3.4 (``tap_data[51]``)
+     - worse; the repair stopped on setup in the flow's own reading
+   * - m-2a
+     - hold ECO inside the flow's detailed routing step, both corners
+       loaded, margin 12
+     - 927 added, 44 resized
+     - +28.3
+     - +5.4 (``tap_data[71]``, unchanged)
+     - no gain: the session read that path above the margin
+   * - m-2
+     - hold ECO after routing (``flow/hold_eco.tcl``), FF alone, the
+       timer's reference, margin 10, no cells barred
+     - 915 added, 285 resized, mostly into HB1xp67 and HB2xp67
+     - -65.4 (``tap_data[41]``)
+     - not read
+     - failed: cells that the flow bars, padded against an early reference
+   * - m-3
+     - as m-2 with the flow's barred cells
+     - 744 added, 177 resized
+     - -24.2 (``tap_data[34]``)
+     - +11.6
+     - failed: padded about 9 ps too far on every input
+   * - m-4
+     - inputs' minimum delay counted from the reference register's earliest
+       arrival, ends that miss the margin only, margin 10
+     - 2 added, 5 resized
+     - +23.2
+     - +9.3 (``tap_data[28]``)
+     - the timer read +4.9 before and +10.3 after
+   * - m-5
+     - margin 11
+     - 11 added, 8 resized
+     - +23.2
+     - +9.8 (``tap_data[26]``)
+     -
+   * - m-6
+     - margin 12
+     - 28 added, 17 resized
+     - +19.2
+     - +11.0
+     - kept
+   * - m-7
+     - m-6, then SLVT cells back to LVT where setup at SS keeps 60 ps
+       (``flow/vt_recover.tcl``)
+     - 829 of the SLVT cells
+     - +19.2
+     - +11.0
+     - kept; SLVT share 1.7% (673 of 40,690), whole block 1.5%
+
+Without the missed-only limit the calibrated ECO added 669 buffers for 7
+ends under the margin (not read by sign-off). m-7 meets release 1.0's
+partition figures: setup +19.2 against +18.0, hold +11.0 against +9.9, SLVT
+1.7% against 3.2%.
+
+Top trials
+----------
+
+Each top trial builds stepping A on the partition named and stepping B's
+ECO on that A. "ECO start" is the router's reading of result_ready on A's
+layout against B's budget, "routed" after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Partition; change at the top
+     - A setup / hold
+     - B setup / hold
+     - result_ready: ECO start, routed
+     - B disturbed
+   * - t-1
+     - m-1; hold repair before routing with RVT buffers barred
+     - +41.4 / -5.6 (shift, tap spine)
+     - +4.3 / -5.8
+     - not read
+     - 758 (3.29%)
+   * - t-2
+     - m-3; hold ECO after routing, margin 10, the timer's reference, tap
+       chains trimmed
+     - not read
+     - not read
+     - -42.3, not read
+     - 2,804 (11.57%)
+   * - t-3
+     - m-4; tap chains trimmed (buffers taken out only), no padding
+     - not read
+     - not read
+     - -9.0, -13.2
+     - 1,556 (7.00%)
+   * - t-4
+     - m-4; tap chain buffers to LVT, then taken out
+     - +33.3 / +2.9
+     - -19.8 (result_ready) / not read
+     - -9.0, -9.3
+     - 1,559 (7.01%)
+   * - w-1
+     - m-5; as t-4, and the result stream built for B's budgets in A's flow
+     - +17.3 / +6.9
+     - +17.3 (alarm adders; result_ready +32.9) / +7.0
+     - +50.8, +43.5
+     - 550 (2.46%)
+   * - w-3
+     - m-6; as w-1, and the repair after the tree aimed 40 ps above zero
+     - +82.6 / +7.1
+     - +0.5 (result_ready) / +7.1
+     - +25.8, +11.4
+     - 716 (3.06%)
+   * - w-4
+     - m-7; as w-3 with result_ready built for 505 ps in A's flow
+     - +74.5 / +4.4 (``scan_in[0]``)
+     - not read
+     - +30.6, +9.1
+     - not read
+   * - w-5
+     - w-4's A; B's ECO repairs result_ready against 475 ps
+     - (w-4)
+     - -1.7 (result_ready) / +4.3
+     - +30.6, +6.0
+     - 656 (2.81%)
+
+The tap trims of w-1 to w-4 changed 476 to 1,168 hold buffers to LVT; in
+B's ECO the tap inputs then read +28 to +32 ps at routing, where release
+1.1 read +15.7.
+
+On w-4's A, read flat with m-7's partition, clock skew across the levels
+failed at FF: tap into the partitions -9.6 ps (``tap_data_port[51]`` of
+copy 0), register bus out of them -6.1 ps, dump stream out of them -10.4
+ps. The partition's tree and the top's are both new there, and the per-copy
+clock pin delays (``TOP_PARTITION_CLOCK_DELAYS``) were measured for release
+1.1's trees. Flat timing was not run on any trial.
+
+What the trials show
+--------------------
+
+- The partition's margins come back with a hold ECO after routing, timed
+  at FF alone with the inputs counted as sign-off counts them, and an SLVT
+  recovery at SS (m-7).
+- Stepping A's setup comes back with the repair aimed 40 ps above zero
+  (w-3, w-4), at the cost of 3 ps of hold on a scan input (w-4 +4.4 against
+  release 1.0's +4.5).
+- Stepping B's setup does not: the result_ready path after the ECO ranged
+  from +43.5 to +6.0 in the router's reading over five layouts of A, with
+  no trend in the settings, and a tighter budget in B's ECO repair made it
+  worse (w-5). Building the result stream for B's budgets in A's flow
+  raised the ECO's starting point (+25.8 to +50.8 against -9.0) but not its
+  outcome. The ECO's disturbed count stayed near its 3% limit (2.46% to
+  3.29% where the ECO closed).
+- Any change to the partition rebuilds A and B, and with them these
+  outcomes, and moves the windows that the clock skew check reads.
+
+Release 1.1's flow (``MARGIN_FLOW`` off) at the same commits rebuilds
+stepping B equal to the committed base digest (``make check-top-b-base``
+passes, twice), so release 1.1 stays as signed off.
+
+Not run here
+------------
+
+Full sign-off, flat timing, the spare, scan, equivalence and B1 checks on
+any trial layout; stepping B1's ECO on any trial B.

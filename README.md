@@ -53,7 +53,9 @@ bad cases did not (see Open items); fixed, they fail as planted in a
 rerun of the own checks on the release build.
 Commits after 27a813c change records, pictures, the README, the picture
 target, the excerpt script, those two bad cases and B's clock skew
-check in `own-checks-b` only.
+check in `own-checks-b` only, and add the margin steps on trial behind
+`MARGIN_FLOW=on`, which is off by default and leaves the release flow as
+it was (Open items).
 
 The clock fix of this release: every partition's clock pin now has a tree
 buffer and a front chain sized to centre the copy's window between the
@@ -135,9 +137,21 @@ of this run at all four levels.
 - Margin given away against release 1.0, which the release asked not to
   do: the partition's hold is +5.4 ps at FF (release 1.0: +9.9 ps), on a
   tap input; stepping A's setup is +42.5 ps (+49.9 ps); stepping B's setup
-  is +8.1 ps (+25.5 ps), on tap inputs into stage 1 (`runs/spares-1.rst`).
-  The partition's setup (+27.0 ps against +18.0 ps) and A's hold (+8.0 ps
-  against +4.5 ps) gained. This item is not closed.
+  is +8.1 ps (+25.5 ps), on tap inputs into stage 1 (`runs/spares-1.rst`);
+  the SLVT share is 3.7% in the partition and 3.5% over the block (3.2%
+  and 3.0%). The partition's setup (+27.0 ps against +18.0 ps) and A's
+  hold (+8.0 ps against +4.5 ps) gained. This item is not closed.
+  Trials after the release (`runs/margin-1.rst`, sign-off's slack and
+  electrical checks only) won the partition's and A's figures back: a hold
+  ECO after routing and SLVT cells back to LVT gave the partition +19.2 ps
+  setup, +11.0 ps hold and 1.7% SLVT; the top's repair aimed 40 ps above
+  zero gave A +74.5 to +82.6 ps. Stepping B's setup did not come back: on
+  those layouts its `result_ready` path from the moved pin ended between
+  -1.7 and +32.9 ps at sign-off with no trend in the settings, and clock
+  skew across the levels failed at FF (-10.4 ps) once the partition's and
+  the top's trees changed. These steps stay behind `make MARGIN_FLOW=on`
+  (off by default: release 1.1's flow, which still rebuilds B equal to its
+  committed base digest).
 - Stepping B's ECO is sensitive to A's layout: of the top layouts built
   while the clock delays were set, one gave a B with 9.0% of its cells
   disturbed and -5.4 ps of setup, another 3.43%; the kept one gives
