@@ -107,6 +107,109 @@ foreach name $macros {
     [expr {$mean - $arrival}] $mean]
 }
 
+# INPUT REGISTER CLOCKS
+# With MARGIN_FLOW=on: the tree builder clocks some of the registers behind the inputs up to
+# 45 ps after the mean clock arrival of all registers, from which the input budgets count, and
+# each such register needs that much more hold delay on its input path at this level and a later
+# partition clock at the top. Each input register clocked more than PORT_CLOCK_TOLERANCE (ps)
+# after the mean moves its clock pin onto the tree net, among the leaf nets within 25 um and the
+# nets above its own leaf, whose arrival comes nearest the mean. Early input registers, and the
+# output registers, stay: they give setup only, which the outputs need. The timing repair below
+# then sees the new clocks.
+if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
+  set tolerance $::env(PORT_CLOCK_TOLERANCE)
+  set reach [ord::microns_to_dbu 25.0]
+  proc register_clock {pin} {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} { return {} }
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] { return $clock_pin }
+    return {}
+  }
+  set port_clocks {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in {core_clk scan_en}} continue
+    foreach pin [get_fanout -from $port -endpoints_only] { lappend port_clocks {*}[register_clock $pin] }
+  }
+  set port_clocks [lsort -unique $port_clocks]
+  # Arrival at each leaf buffer's output, and the gate or port that each leaf's branch of buffers
+  # starts from: a register moves only within its own branch's gating.
+  proc branch_root {inst} {
+    while 1 {
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL"} { return "" }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { return [$net getName] }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
+    }
+  }
+  # Two passes: the second corrects the moves whose estimate missed.
+  set moved 0
+  set spread_before {}
+  foreach pass {1 2} {
+    set leaf_arrival {}
+    set leaf_root {}
+    dict for {leaf inst} $leaves {
+      dict set leaf_arrival $leaf [get_property [get_pins $leaf/Y] arrival_min_rise]
+      dict set leaf_root $leaf [branch_root $inst]
+    }
+    foreach pin $port_clocks {
+      set arrival [get_property $pin arrival_min_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+      if {$pass == 1} { lappend spread_before $arrival }
+      if {$arrival - $mean <= $tolerance} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set iterm [$inst findITerm CLK]
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set own_root [branch_root [$driver getInst]]
+      set wire [expr {$arrival - [get_property [get_pins [[$driver getInst] getName]/Y] arrival_min_rise]}]
+      lassign [$inst getLocation] x y
+      # Candidates: {estimated arrival, net}
+      set candidates {}
+      dict for {leaf leaf_inst} $leaves {
+        if {[dict get $leaf_root $leaf] ne $own_root} continue
+        lassign [$leaf_inst getLocation] lx ly
+        if {abs($lx - $x) + abs($ly - $y) > $reach} continue
+        lappend candidates [list [expr {[dict get $leaf_arrival $leaf] + $wire}] [[$leaf_inst getFirstOutput] getNet]]
+      }
+      set up [$driver getInst]
+      while 1 {
+        set input [$up findITerm A]
+        if {$input eq "NULL"} break
+        set up_net [$input getNet]
+        if {$up_net eq "NULL"} break
+        lappend candidates [list [expr {[get_property [get_pins [$up getName]/A] arrival_min_rise] + $wire}] $up_net]
+        set up_driver [$up_net getFirstOutput]
+        if {$up_driver eq "NULL" || ![string match BUF* [[[$up_driver getInst] getMaster] getName]]} break
+        set up [$up_driver getInst]
+      }
+      set best {}
+      foreach candidate $candidates {
+        lassign $candidate estimate candidate_net
+        if {$best eq {} || abs($estimate - $mean) < abs([lindex $best 0] - $mean)} { set best $candidate }
+      }
+      if {$best eq {} || abs([lindex $best 0] - $mean) > abs($arrival - $mean) - $tolerance} continue
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      incr moved
+    }
+    estimate_parasitics -placement
+  }
+  estimate_parasitics -placement
+  set spread_after {}
+  foreach pin $port_clocks {
+    set arrival [get_property $pin arrival_min_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend spread_after $arrival }
+  }
+  set spread_before [lsort -real $spread_before]
+  set spread_after [lsort -real $spread_after]
+  puts [format "input register clocks: %d of %d moved; from %+.1f..%+.1f to %+.1f..%+.1f ps about the mean %.1f ps" \
+    $moved [llength $port_clocks] [expr {[lindex $spread_before 0] - $mean}] [expr {[lindex $spread_before end] - $mean}] \
+    [expr {[lindex $spread_after 0] - $mean}] [expr {[lindex $spread_after end] - $mean}] $mean]
+}
+
 # TIMING REPAIR
 source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement

@@ -9,6 +9,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export PRE_CTS_TCL = $(MONITOR_FLOW)/cts.tcl
 export POST_CTS_TCL = $(MONITOR_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# With MARGIN_FLOW=on, post_cts.tcl moves input registers that the tree clocks more than this (ps)
+# after the mean onto a nearer tree net.
+export MARGIN_FLOW ?= off
+export PORT_CLOCK_TOLERANCE = 6
 
 # TIMING REPAIR
 # Hold inside the partition reads a few ps worse in flat timing at the top.

@@ -2,6 +2,8 @@
 # placement, which read config.mk alone, do not run again for them.
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
+export MARGIN_FLOW ?= off
+
 # CLOCK TREE
 # One buffer size in LVT keeps the trunk short and even. The partitions' clock pins carry their
 # insertion delay in their views, and the tree builder balances the strip's registers against it.
@@ -14,6 +16,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # see post_cts.tcl.
 export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 5.9 u_monitor_1 7.5 u_monitor_2 3.3 u_monitor_3 2.5 \
   u_monitor_4 8.2 u_monitor_5 4.3 u_monitor_6 8.4 u_monitor_7 2.4
+# With MARGIN_FLOW=on the partition clocks its late input registers nearer its mean, which
+# widens every copy's window; these delays centre the windows as the flat reading of run
+# margin-1 (trial p-2) measured them. The pin buffers and front chains reach +13.9 ps at most,
+# which trial p-3 took for every copy.
+ifeq ($(MARGIN_FLOW),on)
+export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 21.1 u_monitor_1 15.4 u_monitor_2 19.6 u_monitor_3 21.5 \
+  u_monitor_4 17.1 u_monitor_5 15.8 u_monitor_6 30.9 u_monitor_7 19.1
+endif
 export TOP_SDC = $(TOP_ROOT)/constraints/opm_top.sdc
 
 # TIMING REPAIR
@@ -21,7 +31,6 @@ export HOLD_SLACK_MARGIN = 10
 # With MARGIN_FLOW=on the repair after the tree aims setup 40 ps above zero: its estimates read the
 # alarm aggregation's adders 10 to 25 ps worse than sign-off does, and release 1.0 signed off with
 # +49.9 ps there. constraints.tcl then also builds the result stream for stepping B's budgets.
-export MARGIN_FLOW ?= off
 ifeq ($(MARGIN_FLOW),on)
 export SETUP_SLACK_MARGIN = 40
 endif
