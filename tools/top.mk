@@ -110,12 +110,13 @@ TOP_BACKEND_INPUTS := $(TOP_FLOW_INPUTS) flow/opm_top/route.mk flow/opm_top/cons
 TOP_FLOW_LIST = $(shell $(TOP_BACKEND_ORFS) print-$(1) | sed 's/^$(1): //')
 # With MARGIN_FLOW=on (see monitor.mk) the top's repair after the tree aims setup 40 ps above
 # zero and builds the result stream for stepping B's budgets (flow/opm_top/route.mk and
-# constraints.tcl), and a hold ECO runs after routing. Its layers, and the inputs whose hold
-# buffer chains it trims down to TOP_HOLD_ECO_TRIM_KEEP (ps) of hold slack at FF. It pads no other
-# end (margin none): the flow's repair before routing holds the top, and padding the result
-# stream would take the setup that stepping B's budgets need.
+# constraints.tcl), and a hold ECO runs after routing. Its layers, the inputs whose hold buffer
+# chains it trims down to TOP_HOLD_ECO_TRIM_KEEP (ps) of hold slack at FF, and the hold slack
+# (ps, at FF) to which it pads the ends that miss it. Stepping B's ECO takes the result stream's
+# port buffers out, hold buffers with them, so that padding reaches none of B's paths; those
+# buffers count among B's removed cells.
 TOP_HOLD_ECO_LAYERS := M2-M7
-TOP_HOLD_ECO_MARGIN := none
+TOP_HOLD_ECO_MARGIN := 10
 TOP_HOLD_ECO_TRIM_INPUTS := tap_valid[*] tap_data[*]
 TOP_HOLD_ECO_TRIM_KEEP := 14
 ifeq ($(MARGIN_FLOW),on)
