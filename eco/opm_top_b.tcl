@@ -149,11 +149,17 @@ set slack [report_stream routed]
 
 # REPAIR ON EXTRACTED WIRES
 # Hold is repaired only here: the global-route estimates read hold on the tap inputs worse than
-# extraction does. The margin is zero, so that only paths that the ECO broke are touched.
+# extraction does. The margin is zero, so that only paths that the ECO broke are touched, and
+# each kind of repair runs only where its check failed: a setup repair where only hold failed
+# resized hundreds of cells (run record margin-1, trial p-6).
 if {[dict get $slack setup] < 0 || [dict get $slack hold] < 0} {
   global_route -start_incremental
-  repair_timing -setup -skip_pin_swap
-  repair_timing -hold -hold_margin 0
+  if {[dict get $slack setup] < 0} {
+    repair_timing -setup -skip_pin_swap
+  }
+  if {[dict get $slack hold] < 0} {
+    repair_timing -hold -hold_margin 0 -hold_missed_only -skip_size_down
+  }
   legalize
   global_route -end_incremental
   route 2

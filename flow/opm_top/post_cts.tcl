@@ -66,6 +66,10 @@ set pin_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx1
 set fronts {
   {} {INVx2_ASAP7_75t_L INVx4_ASAP7_75t_L} BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
 }
+# With MARGIN_FLOW=on the delays asked reach about 31 ps: chains of two and three BUFx12 join.
+if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
+  lappend fronts {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L} {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
 foreach {partition target} $::env(TOP_PARTITION_CLOCK_DELAYS) {
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $partition/core_clk] \
     -buffer_name ${partition}_clock_delay -net_name ${partition}_clock_delayed
