@@ -119,10 +119,13 @@ TOP_HOLD_ECO_LAYERS := M2-M7
 TOP_HOLD_ECO_MARGIN := 10
 TOP_HOLD_ECO_TRIM_INPUTS := tap_valid[*] tap_data[*]
 TOP_HOLD_ECO_TRIM_KEEP := 14
+# After it, a setup ECO at SS sizes cells on the paths under this slack (ps).
+TOP_SETUP_ECO_MARGIN := 60
 ifeq ($(MARGIN_FLOW),on)
-TOP_HOLD_ECO_FILES := flow/hold_eco.tcl
+TOP_HOLD_ECO_FILES := flow/hold_eco.tcl flow/setup_eco.tcl
 TOP_BACKEND_ORFS += MARGIN_FLOW=on
-TOP_HOLD_ECO_STEP = HOLD_ECO_DB=$(TOP)/route/opm_top.odb HOLD_ECO_SDC=constraints/opm_top.sdc HOLD_ECO_REPORTS=$(TOP)/route/hold_eco \
+define TOP_HOLD_ECO_STEP
+HOLD_ECO_DB=$(TOP)/route/opm_top.odb HOLD_ECO_SDC=constraints/opm_top.sdc HOLD_ECO_REPORTS=$(TOP)/route/hold_eco \
   HOLD_ECO_LIBS='$(call TOP_FLOW_LIST,FAST_LIB_FILES)' HOLD_ECO_RULES='$(call TOP_FLOW_LIST,RCX_RULES)' \
   HOLD_ECO_FILL_CELLS='$(call TOP_FLOW_LIST,FILL_CELLS)' HOLD_ECO_DONT_USE='$(TOP_DONT_USE)' \
   HOLD_ECO_LAYERS=$(TOP_HOLD_ECO_LAYERS) HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) \
@@ -130,6 +133,13 @@ TOP_HOLD_ECO_STEP = HOLD_ECO_DB=$(TOP)/route/opm_top.odb HOLD_ECO_SDC=constraint
   HOLD_ECO_INPUTS='$(TOP_HOLD_ECO_TRIM_INPUTS) result_ready' \
   HOLD_ECO_ROUTER_TCL=tools/top_router.tcl $(TOP_PIN) $(PNR) -threads $(THREADS) -exit flow/hold_eco.tcl 2>&1 \
   | tee $(TOP)/route/hold_eco.log
+SETUP_ECO_DB=$(TOP)/route/opm_top.odb SETUP_ECO_SDC=constraints/opm_top.sdc SETUP_ECO_REPORTS=$(TOP)/route/hold_eco \
+  SETUP_ECO_LIBS='$(call TOP_FLOW_LIST,SLOW_LIB_FILES)' SETUP_ECO_RULES='$(call TOP_FLOW_LIST,RCX_RULES)' \
+  SETUP_ECO_FILL_CELLS='$(call TOP_FLOW_LIST,FILL_CELLS)' SETUP_ECO_DONT_USE='$(TOP_DONT_USE)' \
+  SETUP_ECO_LAYERS=$(TOP_HOLD_ECO_LAYERS) SETUP_ECO_MARGIN=$(TOP_SETUP_ECO_MARGIN) \
+  SETUP_ECO_ROUTER_TCL=tools/top_router.tcl $(TOP_PIN) $(PNR) -threads $(THREADS) -exit flow/setup_eco.tcl 2>&1 \
+  | tee $(TOP)/route/setup_eco.log
+endef
 endif
 PARTITION_GDS := $(wildcard $(MONITOR)/final/opm_monitor.gds)
 
