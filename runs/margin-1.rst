@@ -10,7 +10,7 @@ in the release flow: the steps that worked are kept behind the make switch
 ``MARGIN_FLOW=on`` (off by default), because stepping B's setup and the
 clock skew across the levels are not held on the layouts that they give.
 
-Every trial was built from working trees between 9752489 and 8c2bde5, as
+Every trial was built from working trees between 9752489 and the commit that adds this paragraph, as
 stated in its row, and timed by sign-off's slack and electrical checks alone
 (``signoff run --only slack,electrical``, in a folder of its own); the own
 checks named were run on those folders. No trial had a full sign-off.
@@ -195,6 +195,102 @@ ps. The partition's tree and the top's are both new there, and the per-copy
 clock pin delays (``TOP_PARTITION_CLOCK_DELAYS``) were measured for release
 1.1's trees. Flat timing was not run on any trial.
 
+Input register clocks
+---------------------
+
+The partition's tree clocks all of its input registers at or after the
+mean clock arrival of its registers, up to 41 ps after it at the flow's
+reading; each late one needs that much more hold delay on its input, and
+at the top it narrows its copy's window for the partition clock. With
+``MARGIN_FLOW=on`` the partition's step after the tree
+(``flow/opm_monitor/post_cts.tcl``) moves each input register clocked more
+than 6 ps after the mean onto the tree net, among the leaf nets within 25
+um on the same gated or ungated branch and the nets above its own leaf,
+whose arrival comes nearest the mean, in two passes. Early input registers
+and the output registers stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Partition setup / hold / SLVT
+     - A setup / hold
+     - B setup / hold, disturbed
+     - Clock skew across levels
+   * - p-1
+     - input and output registers moved (63 of 212), on m-7's steps; top
+       as w-3
+     - +14.4 (``dump_data[28]`` out) / +11.1 / 2.8%
+     - +58.1 / +6.3
+     - +36.3 / +6.3, 636 (2.86%)
+     - fails at SS and FF: out of the partitions down to -33.7 at FF, and
+       u_monitor_2's window closed (in +32.0, out -33.7)
+   * - p-2
+     - input registers only (46 of 111 moved; spread +0.8..+41.0 to
+       -14.8..+11.8 ps about the mean)
+     - +24.9 / +11.3 / 1.7%
+     - +47.3 / +2.1 (``result_ready``)
+     - not built
+     - fails at FF (least -3.6, u_monitor_6), but every copy's window is
+       now 16 to 45 ps wide; new per-copy delays computed from it
+   * - p-3
+     - p-2's partition; per-copy delays recentred; the top's hold ECO pads
+       to 10
+     - (p-2)
+     - +50.7 / +7.3
+     - +17.8 (``result_ready``) / +5.7, 685 (3.09%)
+     - passes at SS and FF, least margin +3.0 at FF (dump stream out of
+       u_monitor_0)
+
+   * - p-4
+     - p-3, with front chains of two and three BUFx12 (delays +13.9 to +27.0
+       reached), and the result stream built for 405 ps in A's flow, which
+       with the repair's 40 ps margin comes to B's 445
+     - (p-2)
+     - +47.0 (alarm adders) / +7.4
+     - +33.4 (``result_ready``) / +7.0, 581 (2.63%)
+     - passes, least margin +7.3 at FF (tap into u_monitor_2)
+   * - p-5
+     - p-4, and a setup ECO after routing at SS (``flow/setup_eco.tcl``):
+       cells sized on paths under 60 ps, 3 resized
+     - (p-2)
+     - +72.9 / +7.4
+     - +22.4 (``result_data[39]`` out) / +7.2, 580 (2.62%)
+     - passes, as p-4
+   * - p-6
+     - p-5, with the result registers' slice at 0.32 of the width (175 um
+       from B's pins) and no result budgets in A's flow
+     - (p-2)
+     - not read
+     - not read; B's ECO read result_ready +68.9 setup and -1.9 hold after
+       routing, its second round resized 744 cells: 1,392 (6.16%)
+     - not run
+   * - p-7
+     - p-6, with B's second round repairing only the check that failed, and
+       hold only at the ends that miss
+     - (p-2)
+     - not read
+     - not read; result_ready +68.9 setup, +1.2 hold in the router's
+       reading: 760 (3.36%)
+     - not run
+
+The per-copy delays asked for +15.4 to +30.9 ps; the pin buffers and front
+chains that the flow first tried reach +13.9 ps at most, which p-3 took for
+every copy; with the longer front chains of p-4 each copy came within 4 ps
+of its delay.
+
+p-3 and p-5 meet release 1.0's figures at the partition (setup +24.9
+against +18.0, hold +11.3 against +9.9, SLVT 1.7% against 3.2%) and at
+stepping A (p-5: setup +72.9 against +49.9, hold +7.4 against +4.5), with
+the clock skew across the levels passing at more margin than release 1.1
+(p-4 and p-5: +7.3 ps against +0.4 ps). Stepping B misses in each: +17.8
+ps (p-3), +22.4 ps (p-5) against +25.5 ps. p-4 met B (+33.4 ps, 2.63%)
+but not A (+47.0 ps); the three sized cells of p-5's setup ECO moved B's
+outputs by 11 ps. ``MARGIN_FLOW=on`` at the commit of this paragraph builds
+p-5's configuration, with p-7's second round in B's ECO, which p-5's B does
+not reach.
+
 What the trials show
 --------------------
 
@@ -213,6 +309,18 @@ What the trials show
   3.29% where the ECO closed).
 - Any change to the partition rebuilds A and B, and with them these
   outcomes, and moves the windows that the clock skew check reads.
+- Moving the partition's late input registers nearer the mean widens every
+  copy's window to 16 to 45 ps at FF (p-2), where release 1.1's were 8 to
+  18 ps; with the delays recentred the skew check passes (p-3). Moving the
+  output registers too costs the outputs' setup (p-1).
+- Stepping B's disturbed count sits near its limit on every layout of A
+  with the margin flow (2.62% to 3.09% where the ECO closed in one round):
+  most of the cells it takes out are A's repair buffers on the result
+  stream (279 of 308 in p-3), which it rebuilds towards the moved pins.
+- Moving the result registers nearer B's pins gives B's result_ready path
+  ample setup (+68.9 ps in the router's reading, p-6) but breaks its hold,
+  and B's ECO then disturbs over 3%: B's setup margin is a matter of the
+  ECO's own repair, which varies by about 10 ps with any change to A.
 
 Release 1.1's flow (``MARGIN_FLOW`` off) at the same commits rebuilds
 stepping B equal to the committed base digest (``make check-top-b-base``
@@ -222,4 +330,5 @@ Not run here
 ------------
 
 Full sign-off, flat timing, the spare, scan, equivalence and B1 checks on
-any trial layout; stepping B1's ECO on any trial B.
+any trial layout; stepping B1's ECO on any trial B; the clock skew check
+on any trial B.

@@ -406,6 +406,17 @@ timing view are estimates.
      - not read
      - B 656 to 716 disturbed (2.81% to 3.06%)
      - margin-1.rst
+   * - margin-1-p
+     - both levels: input register clocks moved in the partition, per-copy clock delays recentred, setup ECO at the top (trials p-1 to p-7; p-5 as MARGIN_FLOW=on builds)
+     - working trees 2ff7b5d to the commit of the record (MARGIN_FLOW=on)
+     - final; sign-off slack and electrical only; own skew check on A
+     - p-5: partition +24.9, A +72.9, B +22.4 (result outputs)
+     - 0 at the partition and A; B under its +25.5 aim
+     - p-5: partition +11.3, A +7.4, B +7.2 at FF; skew across levels least +7.3 at FF (A)
+     - not read
+     - not read
+     - p-5: B 580 disturbed (2.62%)
+     - margin-1.rst
 
 Outlines at RTL freeze
 ----------------------

@@ -145,13 +145,20 @@ of this run at all four levels.
   electrical checks only) won the partition's and A's figures back: a hold
   ECO after routing and SLVT cells back to LVT gave the partition +19.2 ps
   setup, +11.0 ps hold and 1.7% SLVT; the top's repair aimed 40 ps above
-  zero gave A +74.5 to +82.6 ps. Stepping B's setup did not come back: on
-  those layouts its `result_ready` path from the moved pin ended between
-  -1.7 and +32.9 ps at sign-off with no trend in the settings, and clock
-  skew across the levels failed at FF (-10.4 ps) once the partition's and
-  the top's trees changed. These steps stay behind `make MARGIN_FLOW=on`
-  (off by default: release 1.1's flow, which still rebuilds B equal to its
-  committed base digest).
+  zero gave A +74.5 to +82.6 ps. Moving the partition's late input
+  registers nearer its mean clock arrival widened every copy's clock
+  window to 16 to 45 ps; with the per-copy delays recentred and a setup
+  ECO after routing at the top, trial p-5 met release 1.0's figures at the
+  partition (+24.9 ps setup, +11.3 ps hold, 1.7% SLVT) and at A (+72.9 ps,
+  +7.4 ps), and passed the clock skew check with +7.3 ps least margin
+  (release 1.1: +0.4 ps). Stepping B's setup did not come back: over these
+  layouts its result stream ended between -1.7 and +36.3 ps at sign-off
+  with no trend in the settings (+22.4 ps on the outputs in p-5, 2.62%
+  disturbed); the trial that met B (p-4, +33.4 ps) missed A by 2.9 ps.
+  These steps stay behind `make MARGIN_FLOW=on`, which builds p-5 (off by
+  default: release 1.1's flow, which still rebuilds B equal to its
+  committed base digest). Flat timing, B1 and a full sign-off were not
+  run on any trial.
 - Stepping B's ECO is sensitive to A's layout: of the top layouts built
   while the clock delays were set, one gave a B with 9.0% of its cells
   disturbed and -5.4 ps of setup, another 3.43%; the kept one gives
