@@ -13,35 +13,18 @@
 #      stays where it is.
 # Setup is not timed here at SS: the buffers taken out only shorten paths, and the padded ends are
 # short paths that sign-off reads at every corner.
-foreach lib $::env(HOLD_ECO_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(HOLD_ECO_DB)
-# The flow's barred cells stay barred here.
-foreach pattern $::env(HOLD_ECO_DONT_USE) {
-  set cells [get_lib_cells -quiet */$pattern]
-  if {[llength $cells]} { set_dont_use $cells }
-}
+source [file join [file dirname [info script]] eco_steps.tcl]
+set router_tcl [expr {[info exists ::env(HOLD_ECO_ROUTER_TCL)] ? $::env(HOLD_ECO_ROUTER_TCL) : ""}]
+eco::read_level $::env(HOLD_ECO_LIBS) $::env(HOLD_ECO_DB) $::env(HOLD_ECO_DONT_USE) $router_tcl
 set block [ord::get_db_block]
 set reports $::env(HOLD_ECO_REPORTS)
 file mkdir $reports
-if {[info exists ::env(HOLD_ECO_ROUTER_TCL)]} {
-  source $::env(HOLD_ECO_ROUTER_TCL)
-}
-
-proc cell_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
 
 proc hold_summary {stage} {
   puts "hold eco $stage:"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_checks -path_delay min -group_path_count 20 -format end > $::reports/hold_$stage.rpt
-}
-
-proc extract {} {
-  extract_parasitics -for_timing -ext_model_file $::env(HOLD_ECO_RULES)
 }
 
 # The hold buffers (named hold*) of the chain that starts at a port, in order, while each net has
@@ -78,7 +61,7 @@ set ::clock_tree_built 1
 read_sdc $::env(HOLD_ECO_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-extract
+eco::extract $::env(HOLD_ECO_RULES)
 
 # In this session the timer starts an input's minimum delay about 9 ps (at FF) before the
 # reference register's earliest clock arrival, where sign-off starts it at that arrival. The
@@ -91,16 +74,7 @@ puts [format "hold eco: inputs count from %s, earliest clock arrival %.1f ps" [g
 set_input_delay -clock core_clk -min $reference_early [get_ports $::env(HOLD_ECO_INPUTS)]
 hold_summary routed
 
-set start_cells {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set start_cells [$inst getName] [cell_state $inst]
-  }
-}
-
-remove_fillers
-set_routing_layers -signal $::env(HOLD_ECO_LAYERS)
-global_route -start_incremental
+set start_cells [eco::open_changes $::env(HOLD_ECO_LAYERS)]
 
 # 1. TRIM
 # A hold buffer in RVT gives about 1.86 times its FF delay at SS, and the same buffer in LVT 1.70
@@ -157,35 +131,10 @@ if {$::env(HOLD_ECO_MARGIN) ne "none"} {
   repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -hold_missed_only
 }
 
-# Only added and resized cells are legalized; the rest are locked in place meanwhile.
-set locked {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
-    incr added
-  } elseif {[dict get $start_cells $name] ne [cell_state $inst]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
+lassign [eco::close_changes $start_cells] added resized
 puts "hold eco: [llength $trimmed] buffers taken out, $added added, $resized cells resized or changed in threshold"
 
 # 3. ROUTE
-lassign [split $::env(HOLD_ECO_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/route_drc.rpt
-extract
+eco::route $::env(HOLD_ECO_LAYERS) $reports/route_drc.rpt $::env(HOLD_ECO_RULES)
 hold_summary rerouted
-
-filler_placement $::env(HOLD_ECO_FILL_CELLS)
-check_placement -verbose
-global_connect
-write_db $::env(HOLD_ECO_DB)
+eco::finish $::env(HOLD_ECO_FILL_CELLS) $::env(HOLD_ECO_DB)
