@@ -139,7 +139,7 @@ MONITOR_HOLD_ECO_MARGIN := 12
 MONITOR_HOLD_ECO_INPUTS := core_rst_n tap_valid tap_data[*] win_start win_freeze reg_valid reg_write reg_addr[*] \
   reg_wdata[*] dump_credit scan_in[*]
 ifeq ($(MARGIN_FLOW),on)
-MONITOR_HOLD_ECO_FILES := flow/hold_eco.tcl flow/vt_recover.tcl
+MONITOR_HOLD_ECO_FILES := flow/hold_eco.tcl flow/eco_steps.tcl flow/vt_recover.tcl
 MONITOR_BACKEND_ORFS += MARGIN_FLOW=on
 define MONITOR_HOLD_ECO_STEP
 HOLD_ECO_DB=$(MONITOR)/route/opm_monitor.odb HOLD_ECO_LIBS='$(MONITOR_FAST_LIBS)' HOLD_ECO_SDC=constraints/opm_monitor.sdc \

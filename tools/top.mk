@@ -122,7 +122,7 @@ TOP_HOLD_ECO_TRIM_KEEP := 14
 # After it, a setup ECO at SS sizes cells on the paths under this slack (ps).
 TOP_SETUP_ECO_MARGIN := 60
 ifeq ($(MARGIN_FLOW),on)
-TOP_HOLD_ECO_FILES := flow/hold_eco.tcl flow/setup_eco.tcl
+TOP_HOLD_ECO_FILES := flow/hold_eco.tcl flow/setup_eco.tcl flow/eco_steps.tcl
 TOP_BACKEND_ORFS += MARGIN_FLOW=on
 define TOP_HOLD_ECO_STEP
 HOLD_ECO_DB=$(TOP)/route/opm_top.odb HOLD_ECO_SDC=constraints/opm_top.sdc HOLD_ECO_REPORTS=$(TOP)/route/hold_eco \
