@@ -129,8 +129,11 @@ of this run at all four levels.
   dump stream out of copy 0 and +0.5 ps on the register bus out of copy 4,
   in windows of 8 to 18 ps; each rebuild of the top moved them by about
   4 ps (`runs/top-5-skew.rst`). The windows are narrow because the
-  partition's tree spreads its port registers over about 30 ps; a
-  partition tree that holds them together is left for a later release.
+  partition's tree spreads its port registers over about 30 ps. Under
+  `MARGIN_FLOW=on` the partition moves its late input registers nearer
+  the mean, and in trials the windows grew to 16 to 45 ps and the least
+  margin to +7.3 ps at FF (`runs/margin-1.rst`, p-4 and p-5); not in the
+  release flow (next item).
 - Flat hold at FF is +1.7 ps at A, on `result_ready` into the skid
   register, against +8.0 ps in the top's own sign-off: flat timing counts
   the port budgets from the mean clock arrival over both levels.
