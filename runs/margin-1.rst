@@ -326,9 +326,18 @@ Release 1.1's flow (``MARGIN_FLOW`` off) at the same commits rebuilds
 stepping B equal to the committed base digest (``make check-top-b-base``
 passes, twice), so release 1.1 stays as signed off.
 
+Stepping B1 on p-5's B
+----------------------
+
+B1's ECO ran on p-5's B (``MARGIN_FLOW=on`` at 2edd21e, with the base digest
+written from that B in the trial's tree only): 49 spares taken into use, 85
+nets changed, masks M1 to M4 and V1 to V3 changed, M5 to M9 and V5 to V9
+unchanged by the layer comparison, 0 cells added, removed, resized or moved
+(ECO count), and the spare and floorplan checks passed. B1's sign-off and
+bench were not run on it.
+
 Not run here
 ------------
 
-Full sign-off, flat timing, the spare, scan, equivalence and B1 checks on
-any trial layout; stepping B1's ECO on any trial B; the clock skew check
-on any trial B.
+Full sign-off, flat timing, the scan and equivalence checks on any trial
+layout; B1's sign-off; the clock skew check on any trial B.

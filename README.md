@@ -160,8 +160,9 @@ of this run at all four levels.
   disturbed); the trial that met B (p-4, +33.4 ps) missed A by 2.9 ps.
   These steps stay behind `make MARGIN_FLOW=on`, which builds p-5 (off by
   default: release 1.1's flow, which still rebuilds B equal to its
-  committed base digest). Flat timing, B1 and a full sign-off were not
-  run on any trial.
+  committed base digest). B1's ECO on p-5's B changed only M1 to M4 and
+  V1 to V3 and no cell; flat timing, B1's sign-off and a full sign-off were
+  not run on any trial.
 - Stepping B's ECO is sensitive to A's layout: of the top layouts built
   while the clock delays were set, one gave a B with 9.0% of its cells
   disturbed and -5.4 ps of setup, another 3.43%; the kept one gives
