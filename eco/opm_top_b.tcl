@@ -135,6 +135,13 @@ if {[llength $buffers]} {
 global_route -end_incremental
 
 # SETUP REPAIR ON GLOBAL ROUTES
+# ECO_RESULT_SLEW (ps), where given, limits the transition at the result outputs, so that repair
+# rebuilds the long wires to the moved pins with repeaters. Without it an output kept one inverter
+# on some 70 fF of wire, 0.54 ns of transition at the pin, and sign-off read that wire 14 ps slower
+# than this session did (run record margin-1, trial b-1).
+if {[info exists ::env(ECO_RESULT_SLEW)] && $::env(ECO_RESULT_SLEW) ne ""} {
+  set_max_transition $::env(ECO_RESULT_SLEW) $result_outputs
+}
 estimate_parasitics -global_routing
 report_stream moved
 global_route -start_incremental
