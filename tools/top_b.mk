@@ -16,10 +16,14 @@ TOP_B_FLOW_LIST = $(shell $(TOP_B_ORFS) print-$(1) | sed 's/^$(1): //')
 top-b-pins:
 	tclsh eco/pin_order_b.tcl flow/opm_top/pins_a.csv > eco/pins_b.csv
 
+# With MARGIN_FLOW=on the ECO limits the transition at the result outputs to this (ps), so that
+# repair puts repeaters on the long wires to the moved pins.
+TOP_B_RESULT_SLEW := 150
+
 define TOP_B_ECO
 rm -rf $(TOP_B)
 mkdir -p $(TOP_B_RESULTS) $(TOP_B)/eco $(TOP_B)/final
-ECO_START=$(TOP)/final/opm_top.odb ECO_PINS=eco/pins_b.csv ECO_SDC=constraints/opm_top_b.sdc \
+$(if $(filter on,$(MARGIN_FLOW)),ECO_RESULT_SLEW=$(TOP_B_RESULT_SLEW) )ECO_START=$(TOP)/final/opm_top.odb ECO_PINS=eco/pins_b.csv ECO_SDC=constraints/opm_top_b.sdc \
   ECO_SLOW_LIBS='$(call TOP_B_FLOW_LIST,SLOW_LIB_FILES)' ECO_FAST_LIBS='$(call TOP_B_FLOW_LIST,FAST_LIB_FILES)' \
   ECO_FILL_CELLS='$(call TOP_B_FLOW_LIST,FILL_CELLS)' ECO_RCX_RULES='$(call TOP_B_FLOW_LIST,RCX_RULES)' \
   ECO_REPORTS=$(TOP_B)/eco ECO_RESULT_DB=$(TOP_B_RESULTS)/6_1_fill.odb ECO_RESULT_SDC=$(TOP_B_RESULTS)/6_1_fill.sdc \
