@@ -4,6 +4,9 @@ EQUIV := eqcheck
 SIM := poppy
 SIGNOFF := signoff
 THREADS := 4
+# The margin flow (see monitor.mk) is on unless MARGIN_FLOW=off is given.
+MARGIN_FLOW ?= on
+export MARGIN_FLOW
 
 # The stock flow runs on the router's own binary; only its do- targets are used, so that
 # our stamps and not file dates decide what runs again.
