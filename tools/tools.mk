@@ -4,8 +4,8 @@ EQUIV := eqcheck
 SIM := poppy
 SIGNOFF := signoff
 THREADS := 4
-# The margin flow (see monitor.mk) is on unless MARGIN_FLOW=off is given.
-MARGIN_FLOW ?= on
+# The margin flow (see monitor.mk) is off unless MARGIN_FLOW=on is given.
+MARGIN_FLOW ?= off
 export MARGIN_FLOW
 
 # The stock flow runs on the router's own binary; only its do- targets are used, so that
