@@ -116,8 +116,40 @@ foreach name $macros {
 # nets above its own leaf, whose arrival comes nearest the mean. Early input registers, and the
 # output registers, stay: they give setup only, which the outputs need. The timing repair below
 # then sees the new clocks.
+# The arrivals above are the fast corner's. A net higher up the tree saves a leaf buffer, which
+# at the slow corner is worth about twice as much: a register moved up by the fast corner's
+# reading alone was clocked 72 ps before the mean at SS at sign-off, over its port skew limit
+# (run record margin-1, release run r-1). So a net is taken only if the slow corner's estimate
+# also stays within PORT_CLOCK_SLOW_LIMIT (ps) of the slow corner's mean.
 if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
   set tolerance $::env(PORT_CLOCK_TOLERANCE)
+  set slow_limit $::env(PORT_CLOCK_SLOW_LIMIT)
+  set slow_arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend slow_arrivals $arrival
+    }
+  }
+  set slow_mean [expr {[tcl::mathop::+ {*}$slow_arrivals] / [llength $slow_arrivals]}]
+  # A net that takes a register must keep the slowest clock transition of the tree as built: a
+  # leaf net that took a dozen moved registers gave them 100 ps at the slow corner, and sign-off
+  # 62.7 ps at TT against its 60 ps limit (run record margin-1, trial r-2).
+  set slew_cap 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $slew_cap} { set slew_cap $slew }
+  }
+  proc net_clock_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+  }
+  set refused 0
   set reach [ord::microns_to_dbu 25.0]
   proc register_clock {pin} {
     set cell [get_cells -quiet -of_objects $pin]
@@ -148,9 +180,11 @@ if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
   set spread_before {}
   foreach pass {1 2} {
     set leaf_arrival {}
+    set leaf_slow {}
     set leaf_root {}
     dict for {leaf inst} $leaves {
       dict set leaf_arrival $leaf [get_property [get_pins $leaf/Y] arrival_min_rise]
+      dict set leaf_slow $leaf [get_property [get_pins $leaf/Y] arrival_max_rise]
       dict set leaf_root $leaf [branch_root $inst]
     }
     foreach pin $port_clocks {
@@ -164,15 +198,18 @@ if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
       set own_root [branch_root [$driver getInst]]
-      set wire [expr {$arrival - [get_property [get_pins [[$driver getInst] getName]/Y] arrival_min_rise]}]
+      set driver_pin [get_pins [[$driver getInst] getName]/Y]
+      set wire [expr {$arrival - [get_property $driver_pin arrival_min_rise]}]
+      set slow_wire [expr {[get_property $pin arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
       lassign [$inst getLocation] x y
-      # Candidates: {estimated arrival, net}
+      # Candidates: {estimated arrival, net, estimated arrival at the slow corner}
       set candidates {}
       dict for {leaf leaf_inst} $leaves {
         if {[dict get $leaf_root $leaf] ne $own_root} continue
         lassign [$leaf_inst getLocation] lx ly
         if {abs($lx - $x) + abs($ly - $y) > $reach} continue
-        lappend candidates [list [expr {[dict get $leaf_arrival $leaf] + $wire}] [[$leaf_inst getFirstOutput] getNet]]
+        lappend candidates [list [expr {[dict get $leaf_arrival $leaf] + $wire}] [[$leaf_inst getFirstOutput] getNet] \
+          [expr {[dict get $leaf_slow $leaf] + $slow_wire}]]
       }
       set up [$driver getInst]
       while 1 {
@@ -180,29 +217,50 @@ if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
         if {$input eq "NULL"} break
         set up_net [$input getNet]
         if {$up_net eq "NULL"} break
-        lappend candidates [list [expr {[get_property [get_pins [$up getName]/A] arrival_min_rise] + $wire}] $up_net]
+        set up_pin [get_pins [$up getName]/A]
+        lappend candidates [list [expr {[get_property $up_pin arrival_min_rise] + $wire}] $up_net \
+          [expr {[get_property $up_pin arrival_max_rise] + $slow_wire}]]
         set up_driver [$up_net getFirstOutput]
         if {$up_driver eq "NULL" || ![string match BUF* [[[$up_driver getInst] getMaster] getName]]} break
         set up [$up_driver getInst]
       }
-      set best {}
+      # The nets in order of their estimate's distance from the mean: the first that the slow
+      # corner allows and whose clock transition stays within the tree's is taken.
+      set ranked {}
       foreach candidate $candidates {
-        lassign $candidate estimate candidate_net
-        if {$best eq {} || abs($estimate - $mean) < abs([lindex $best 0] - $mean)} { set best $candidate }
+        lassign $candidate estimate candidate_net slow_estimate
+        if {abs($slow_estimate - $slow_mean) > $slow_limit} continue
+        if {abs($estimate - $mean) > abs($arrival - $mean) - $tolerance} continue
+        lappend ranked [list [expr {abs($estimate - $mean)}] $candidate_net]
       }
-      if {$best eq {} || abs([lindex $best 0] - $mean) > abs($arrival - $mean) - $tolerance} continue
-      $iterm disconnect
-      $iterm connect [lindex $best 1]
-      incr moved
+      foreach candidate [lsort -real -index 0 $ranked] {
+        set candidate_net [lindex $candidate 1]
+        $iterm disconnect
+        $iterm connect $candidate_net
+        estimate_parasitics -placement
+        if {[net_clock_slew $candidate_net] <= $slew_cap} {
+          incr moved
+          break
+        }
+        $iterm disconnect
+        $iterm connect $net
+        incr refused
+      }
     }
     estimate_parasitics -placement
   }
   estimate_parasitics -placement
   set spread_after {}
+  set slow_after {}
   foreach pin $port_clocks {
     set arrival [get_property $pin arrival_min_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend spread_after $arrival }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend slow_after [expr {$arrival - $slow_mean}] }
   }
+  set slow_after [lsort -real $slow_after]
+  puts [format "input register clocks at the slow corner: %+.1f..%+.1f ps about the mean %.1f ps; %d moves refused for the tree's transition of %.1f ps" \
+    [lindex $slow_after 0] [lindex $slow_after end] $slow_mean $refused $slew_cap]
   set spread_before [lsort -real $spread_before]
   set spread_after [lsort -real $spread_after]
   puts [format "input register clocks: %d of %d moved; from %+.1f..%+.1f to %+.1f..%+.1f ps about the mean %.1f ps" \

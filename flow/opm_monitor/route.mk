@@ -13,6 +13,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # after the mean onto a nearer tree net.
 export MARGIN_FLOW ?= off
 export PORT_CLOCK_TOLERANCE = 6
+# A net is taken only if the slow corner's estimate keeps the register within this (ps) of that
+# corner's mean; sign-off's port skew limit is 44.4 ps.
+export PORT_CLOCK_SLOW_LIMIT = 35
 
 # TIMING REPAIR
 # Hold inside the partition reads a few ps worse in flat timing at the top.
