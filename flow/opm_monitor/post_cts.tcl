@@ -7,14 +7,19 @@ set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set early 40.0
 
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_min_rise]
-  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-    lappend arrivals $arrival
+# Mean clock arrival of all registers: arrival_min_rise reads the fast corner, arrival_max_rise
+# the slow one.
+proc register_mean {property} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin $property]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
   }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set mean [register_mean arrival_min_rise]
 set target [expr {$mean - $early}]
 
 # Leaf buffers of the tree: buffers that drive a flop's clock pin.
@@ -124,14 +129,7 @@ foreach name $macros {
 if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
   set tolerance $::env(PORT_CLOCK_TOLERANCE)
   set slow_limit $::env(PORT_CLOCK_SLOW_LIMIT)
-  set slow_arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      lappend slow_arrivals $arrival
-    }
-  }
-  set slow_mean [expr {[tcl::mathop::+ {*}$slow_arrivals] / [llength $slow_arrivals]}]
+  set slow_mean [register_mean arrival_max_rise]
   # A net that takes a register must keep the slowest clock transition of the tree as built: a
   # leaf net that took a dozen moved registers gave them 100 ps at the slow corner, and sign-off
   # 62.7 ps at TT against its 60 ps limit (run record margin-1, trial r-2).
