@@ -5,15 +5,18 @@ Release 1.1 signed off with less margin than release 1.0 at three figures:
 the partition's hold (+5.4 ps against +9.9 ps), stepping A's setup (+42.5
 ps against +49.9 ps) and stepping B's setup (+8.1 ps against +25.5 ps). Its
 SLVT share also rose (partition 3.7% against 3.2%, whole block 3.5% against
-3.0%). This record follows the trials that went after them. None of them is
-in the release flow: the steps that worked are kept behind the make switch
-``MARGIN_FLOW=on`` (off by default), because stepping B's setup and the
-clock skew across the levels are not held on the layouts that they give.
+3.0%). This record follows the trials that went after them, and the one release
+run made with them (r-1), which failed the partition's clock check. None of
+them is in the release flow: the steps are kept behind the make switch
+``MARGIN_FLOW=on`` (off by default), because on the layouts that they give
+the partition's clock check, stepping B's setup and disturbed count, and
+the clock skew across the levels are not all held at once.
 
-Every trial was built from working trees between 9752489 and the commit that adds this paragraph, as
+Every trial was built from working trees between 9752489 and ce3053e, as
 stated in its row, and timed by sign-off's slack and electrical checks alone
-(``signoff run --only slack,electrical``, in a folder of its own); the own
-checks named were run on those folders. No trial had a full sign-off.
+(``signoff run --only slack,electrical``, in a folder of its own; r-2 and
+r-3 with the clock check too); the own checks named were run on those
+folders. No trial had a full sign-off; r-1 was one.
 Figures in ps; setup at SS, hold at the worst corner (FF in every case).
 
 Causes
@@ -294,6 +297,16 @@ not reach.
 What the trials show
 --------------------
 
+- Sign-off's clock check judges each partition port register's arrival
+  against the mean at every corner (44.4 ps) and the clock transition at
+  TT (60 ps). Moving the late input registers by the fast corner's reading
+  broke the first at SS (r-1); bounding the moves at the slow corner broke
+  the second (r-2); bounding both left the late registers where the tree
+  put them (r-3). A register that must come earlier at FF without going
+  early at SS needs another tree: a buffer of its own fed from one level
+  up gained 3 ps at FF in the flow's estimate (r-4). The tree builder's
+  own balance of these registers, or a later root for the partition's
+  inner registers, was not tried.
 - The partition's margins come back with a hold ECO after routing, timed
   at FF alone with the inputs counted as sign-off counts them, and an SLVT
   recovery at SS (m-7).
@@ -336,8 +349,159 @@ unchanged by the layer comparison, 0 cells added, removed, resized or moved
 (ECO count), and the spare and floorplan checks passed. B1's sign-off and
 bench were not run on it.
 
+Stepping B's result outputs (trial b-1)
+---------------------------------------
+
+On p-5's B the worst path was ``result_data[39]`` out (+22.4 ps at
+sign-off): the register drove one INVx4 on about 70 fF of wire to the moved
+pin, with 0.23 ns of transition at the inverter and 0.54 ns at the pin, 173
+ps of wire delay. Sign-off checks no transition limit at a port, and the
+ECO's repair stopped once the path read positive; the ECO's session read
+the outputs at +36.4 ps after routing, 14 ps better than sign-off, the
+widest gap between the two on any B path. The result_ready path, through
+repeaters all the way, read alike in both (+30.0 and +31.0 ps).
+
+Trial b-1 gives B's ECO a transition limit of 150 ps at the result outputs
+(``ECO_RESULT_SLEW``, set by make under ``MARGIN_FLOW=on``) before its
+repair, so that repair puts repeaters on those wires. It ran on p-5's A,
+unchanged, from a working tree at 2160b4c with the change (THREADS=8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - p-5's B
+     - b-1
+   * - ECO after routing, result outputs / result_ready (SS)
+     - +36.4 / +30.0
+     - +48.4 / +37.4
+   * - repair
+     - 108 added, 205 resized or moved
+     - 170 repeaters in 73 nets at first; 98 added, 280 resized or moved
+       at the end
+   * - sign-off setup (SS)
+     - +22.4 (``result_data[39]`` out)
+     - +37.0 (alarm adders, ``drop_sum[5]``); result_ready +40.2
+   * - sign-off hold (FF)
+     - +7.2
+     - +4.9 (result_ready into ``stream_end``)
+   * - disturbed
+     - 580 (2.62%)
+     - 599 (2.71%): 98 added, 221 removed, 237 resized, 160 moved
+   * - flat timing (own check, both modes)
+     - not run
+     - passes: setup +7.1 ps at SS (result_ready into ``result_data[24]``),
+       hold +9.0 ps at FF
+   * - clock skew across levels (own check)
+     - passes on A
+     - passes on B, least margin +7.3 ps at FF as on A
+
+Flat timing reads result_ready 33 ps below sign-off: it counts the input
+budget from the mean clock arrival over both levels (743.6 ps at SS), where
+the top's sign-off counts it from the top's registers alone (714.9 ps).
+
+On b-1's B the own checks of ``own-checks`` (A) and those of B (floorplan,
+ECO count, equivalence, spares, flat timing, clock skew) passed in the
+trial's tree, with the flat and skew checks reading the trial's sign-off
+folders; the bad cases failed as planted.
+
+b-1 meets release 1.0's figures at every level: partition +24.9 / +11.3
+(+18.0 / +9.9), A +72.9 / +7.4 (+49.9 / +4.5), B +37.0 / +4.9 (+25.5 /
++2.5), B disturbed 2.71% (at most 3%), SLVT 1.7% in the partition (3.2%).
+The margin flow, with b-1's change, became the default at 6a35d0d:
+stepping B's base digest and frozen except list were rewritten from b-1's B
+(955f5e8), and a full sign-off from a clean checkout was started on that
+commit (run r-1, below).
+
+Release run with the margin flow (r-1)
+--------------------------------------
+
+``make signoff`` in a clean clone of 6a35d0d, empty ``build/``, default
+threads (4). Stepping B came out equal to the digest written from b-1's B
+at 8 threads (``base digest: PASS``). The partition's sign-off failed:
+
+::
+
+    SIGNOFF FAIL opm_monitor (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  clocks       8 of 10 items passed, 931 s
+            fail port_skew/func/SS/core_clk: 0.072259 ns (at most 0.0444), tap_data_port[51]$_DFF_P_/CLK at 0.1582, mean 0.2304; 1 of 212 port registers over
+            fail port_skew/func/TT/core_clk: 0.046198 ns (at most 0.0444), tap_data_port[51]$_DFF_P_/CLK at 0.1209, mean 0.1671; 1 of 212 port registers over
+
+The margin flow's post-CTS step had moved ``tap_data_port[51]``'s clock up
+the tree by the fast corner's arrivals alone; a net higher up saves a leaf
+buffer, which at the slow corner is worth about twice as much. The
+trials before r-1 ran sign-off's slack and electrical checks only, so the
+clock check had not read any partition of the margin flow. Its setup
+(+24.9 ps) and hold (+11.3 ps) were p-5's, as expected. The three tops passed every check but ``levels``,
+which failed only because the partition's report says FAIL: A setup +72.9
+ps, hold +7.4 ps; B +37.0 ps, +4.9 ps, 599 cells disturbed (2.71%); B1
++9.7 ps, +4.9 ps, no cell changed; static IR 2.21% at each.
+
+::
+
+    SIGNOFF FAIL opm_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL opm_top_b (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF FAIL opm_top_b1 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+            fail opm_monitor build/signoff/opm_monitor/report.json says FAIL
+
+
+The default went back to release 1.1's flow (ed4bcff, e8112c3); with it,
+HEAD rebuilds stepping B equal to release 1.1's digest (``make
+check-top-b-base``, 8 threads, passed at e8112c3 and at d34040b).
+
+Slow-corner bound on the moves (r-2, r-3)
+-----------------------------------------
+
+Partition trials from a working tree at 6a35d0d, 8 threads, judged by
+``signoff run --only clocks,slack,electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Moves; input register spread at FF (flow's estimate)
+     - Partition sign-off
+   * - r-2
+     - a net is taken only if the slow corner's estimate keeps the
+       register within 35 ps of that corner's mean (a bound of 20 ps left
+       the spread at +0.5..+32.0 ps and was not built on)
+     - 46 of 111; -1.7..+15.4 ps (slow corner -28.6..-1.2 ps)
+     - clocks fail: clock transition 62.7 ps at TT (limit 60) on 14 pins,
+       ``tap_data_port[21]`` worst; the moves loaded one leaf net
+       (``clknet_leaf_8_core_clk``, 28 clock pins and four buffers), whose
+       moved registers read 91 to 100 ps at the slow corner after the tree
+       step; port skew passes (30.7 ps at SS)
+   * - r-3
+     - r-2, and a move is taken only if the net's clock transition at the
+       slow corner stays within the tree's worst before the moves (52.4
+       ps); the next nearest net is tried if not
+     - 25 of 111, 14 refused; -1.7..+36.7 ps (slow corner -28.6..+30.9 ps)
+     - clocks pass (port skew 30.6 ps at SS, transition 36.3 ps at TT);
+       setup +16.9 ps (``tap_data[34]``, under release 1.0's +18.0), hold
+       +11.1 ps
+
+A fourth variant (r-4, working tree only, not committed) gave each
+register that no net could take a BUFx12 of its own beside it, fed from
+the net above its leaf buffer: 26 registers took one, and the flow's
+estimate of the spread at FF only went from +36.7 to +33.8 ps, so the
+build was stopped after the tree step and not timed by sign-off.
+
+r-3's flow is what ``MARGIN_FLOW=on`` builds from ce3053e (d34040b's post-CTS step gave the same moves and spreads). On r-3's
+partition the top's own steps and B's ECO gave (slack and electrical
+checks only): A setup +72.5 ps, hold +2.5 ps, and the electrical check
+failed on ``apb_rst_n``, which meets logic without a port buffer; B's ECO
+disturbed 985 cells (4.39%, limit 3%), and B's setup read -8.3 ps
+(result_ready and tap inputs, 50 endpoints). So the partition passes its
+clock check only by giving up the input register moves that widened the
+copies' windows (its late register stays at +36.7 ps at FF, near release
+1.1's +41), and the top, whose per-copy delays were set for p-2's windows,
+missed again. Not run on r-3: the clock skew check across levels, flat
+timing, full sign-off.
+
 Not run here
 ------------
 
-Full sign-off, flat timing, the scan and equivalence checks on any trial
-layout; B1's sign-off; the clock skew check on any trial B.
+Full sign-off on any trial; the scan and equivalence checks on the trial
+layouts of p-1 to p-7 and r-2 to r-3; B1's sign-off on any trial; the clock
+skew check on any trial B before b-1 and on r-3.

@@ -417,6 +417,39 @@ timing view are estimates.
      - not read
      - p-5: B 580 disturbed (2.62%)
      - margin-1.rst
+   * - margin-1-b
+     - opm_top_b on p-5's A: transition limit of 150 ps at the result outputs in B's ECO (trial b-1)
+     - working tree at 2160b4c with d417a10 and ce5e139 (MARGIN_FLOW=on)
+     - final; sign-off slack and electrical only; own checks of A and B
+     - B +37.0 (alarm adders; result_ready +40.2); flat B +7.1
+     - 0
+     - B +4.9 at FF; flat +9.0; skew across levels least +7.3 at FF
+     - not read
+     - not read
+     - B 599 disturbed (2.71%)
+     - margin-1.rst
+   * - margin-1-r1
+     - all levels, margin flow on by default: release run, make signoff in a clean clone
+     - 6a35d0d
+     - final; full sign-off
+     - partition +24.9, A +72.9, B +37.0, B1 +9.7
+     - 0
+     - partition +11.3, A +7.4, B +4.9, B1 +4.9
+     - not read
+     - 0 (drc passes at every level)
+     - B 599 disturbed (2.71%); partition's clock check fails (port skew 72.3 ps at SS); the tops fail levels only
+     - margin-1.rst
+   * - margin-1-r3
+     - opm_monitor post-CTS moves bounded at the slow corner and by the tree's clock transition (r-2, r-3); A and B on r-3
+     - working tree at 6a35d0d with ce3053e's flow
+     - final; sign-off clocks, slack and electrical
+     - r-3: partition +16.9, A +72.5, B -8.3 (result_ready)
+     - B misses
+     - r-3: partition +11.1, A +2.5, B +2.4 at FF
+     - not read
+     - not read
+     - r-3: B 985 disturbed (4.39%); A's electrical check fails on apb_rst_n
+     - margin-1.rst
 
 Outlines at RTL freeze
 ----------------------

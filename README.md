@@ -55,7 +55,10 @@ Commits after 27a813c change records, pictures, the README, the picture
 target, the excerpt script, those two bad cases and B's clock skew
 check in `own-checks-b` only, and add the margin steps on trial behind
 `MARGIN_FLOW=on`, which is off by default and leaves the release flow as
-it was (Open items).
+it was (Open items). Between 6a35d0d and ed4bcff the margin flow was the
+default, for one release run that failed (run r-1 in
+`runs/margin-1.rst`); at d34040b release 1.1's flow rebuilt stepping B
+equal to its committed base digest.
 
 The clock fix of this release: every partition's clock pin now has a tree
 buffer and a front chain sized to centre the copy's window between the
@@ -158,11 +161,24 @@ of this run at all four levels.
   layouts its result stream ended between -1.7 and +36.3 ps at sign-off
   with no trend in the settings (+22.4 ps on the outputs in p-5, 2.62%
   disturbed); the trial that met B (p-4, +33.4 ps) missed A by 2.9 ps.
-  These steps stay behind `make MARGIN_FLOW=on`, which builds p-5 (off by
-  default: release 1.1's flow, which still rebuilds B equal to its
-  committed base digest). B1's ECO on p-5's B changed only M1 to M4 and
-  V1 to V3 and no cell; flat timing, B1's sign-off and a full sign-off were
-  not run on any trial.
+  A transition limit of 150 ps at the result outputs in B's ECO then gave
+  B +37.0 ps setup, +4.9 ps hold and 2.71% disturbed on p-5's A (trial
+  b-1), meeting release 1.0's figures at every level in the trials. A
+  release run with these steps on by default (`make signoff` from a clean
+  clone of 6a35d0d, run r-1) failed the partition's clock check, which no
+  trial had run: one input register that the post-CTS step had moved up
+  the tree by the fast corner's reading was clocked 72 ps before the mean
+  at SS (limit 44.4 ps). The tops passed every check but `levels`, which
+  needs the partition's pass: A +72.9 ps setup and +7.4 ps hold, B +37.0
+  ps and +4.9 ps with 2.71% disturbed, B1 +9.7 ps and +4.9 ps. Bounding
+  the moves at the slow corner broke the clock transition limit at TT (r-2, 62.7 ps against 60), and bounding
+  both kept the late registers where the tree put them (r-3: the clock
+  check passes, but the partition's setup is +16.9 ps, and on it A failed
+  the port buffer check on `apb_rst_n` and B missed setup by 8.3 ps with
+  4.39% disturbed). The steps stay behind `make MARGIN_FLOW=on` (off by
+  default; from ce3053e it builds r-3), and release 1.1's flow, the
+  default, still rebuilds B equal to its committed base digest (checked
+  at d34040b). This item is not closed; the record is `runs/margin-1.rst`.
 - Stepping B's ECO is sensitive to A's layout: of the top layouts built
   while the clock delays were set, one gave a B with 9.0% of its cells
   disturbed and -5.4 ps of setup, another 3.43%; the kept one gives
@@ -180,6 +196,13 @@ of this run at all four levels.
   seven faults planted by hand there were each caught by the bench.
 - The bench takes 40 to 47 s on a loaded machine, at or over the 40 s that
   sign-off names for gate-level simulation and mutants.
+- The top holds HB1xp67 cells (588 in r-1's stepping A; 242 in release
+  1.1's, not traced then) although the flow bars `*xp*` cells: the stock
+  flow's repair stage after placement (`3_6_place_repair_timing`) loads
+  the design without the dont-use list, and its repair put HB1xp67 on 831
+  input port buffers and rebuffered nets, read from r-1's stage databases
+  (none before that stage). Sign-off passes with them; not changed, since
+  any change to the top's flow rebuilds A and B.
 - The locked `cells` limits (48,000 partition, 24,000 top) are twice the
   specification's size estimates; the measured counts are given against both.
 
