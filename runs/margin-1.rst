@@ -444,6 +444,16 @@ ps, hold +7.4 ps; B +37.0 ps, +4.9 ps, 599 cells disturbed (2.71%); B1
     SIGNOFF FAIL opm_top_b1 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
             fail opm_monitor build/signoff/opm_monitor/report.json says FAIL
 
+The own checks of ``make signoff`` then all passed on r-1's build, and
+their bad cases failed as planted: flat timing at A +26.6 ps setup (inside
+the partition) and +9.0 ps hold (release 1.1: +33.2 and +1.7), at B +7.1
+and +9.0 ps, at B1 +6.8 and +9.0 ps; clock skew across the levels at A, B
+and B1 with a least margin of +7.3 ps at FF (release 1.1: +0.4 ps); scan
+shift, four-state reset, equivalence of A's and B's final netlists, SLVT
+share (1.6% over the block), spares at every level, floorplans, B's base
+digest, B1's splice, layer comparison and ECO count. ``make signoff``
+ended with exit 2 on the four sign-off targets.
+
 
 The default went back to release 1.1's flow (ed4bcff, e8112c3); with it,
 HEAD rebuilds stepping B equal to release 1.1's digest (``make

@@ -170,7 +170,9 @@ of this run at all four levels.
   the tree by the fast corner's reading was clocked 72 ps before the mean
   at SS (limit 44.4 ps). The tops passed every check but `levels`, which
   needs the partition's pass: A +72.9 ps setup and +7.4 ps hold, B +37.0
-  ps and +4.9 ps with 2.71% disturbed, B1 +9.7 ps and +4.9 ps. Bounding
+  ps and +4.9 ps with 2.71% disturbed, B1 +9.7 ps and +4.9 ps; every own
+  check passed, flat hold at A +9.0 ps and clock skew across the levels
+  with +7.3 ps least margin at FF. Bounding
   the moves at the slow corner broke the clock transition limit at TT (r-2, 62.7 ps against 60), and bounding
   both kept the late registers where the tree put them (r-3: the clock
   check passes, but the partition's setup is +16.9 ps, and on it A failed
