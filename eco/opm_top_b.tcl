@@ -147,6 +147,47 @@ report_stream moved
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_size_down
+
+# SIZES TAKEN BACK
+# ECO_RESTORE_MARGIN (ps), where given: each cell of stepping A that the repair resized gets its
+# old size and place back where the paths through it keep that much setup slack at the slow corner, the
+# worst setup and hold slack of the design get no worse, and no pin over its transition or load
+# limit is added. Every cell resized counts against the ECO's limit of disturbed cells (run record
+# margin-1, trial r-7: 291 of 748).
+if {[info exists ::env(ECO_RESTORE_MARGIN)] && $::env(ECO_RESTORE_MARGIN) ne ""} {
+  set keep $::env(ECO_RESTORE_MARGIN)
+  estimate_parasitics -global_routing
+  set setup_floor [worst slow max]
+  set hold_floor [worst fast min]
+  set slew_floor [sta::max_slew_violation_count]
+  set load_floor [sta::max_capacitance_violation_count]
+  set tried 0
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    lassign [dict get $start_cells $name] start_master start_location start_orient
+    set master [[$inst getMaster] getName]
+    if {$master eq $start_master} continue
+    incr tried
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    replace_cell $name [lindex [get_lib_cells */$start_master] 0]
+    $inst setLocation {*}$start_location
+    $inst setOrient $start_orient
+    set through [find_timing_paths -corner slow -path_delay max -through [get_cells $name]]
+    set through_slack [expr {[llength $through] ? [get_property [lindex $through 0] slack] : 1e9}]
+    if {$through_slack >= $keep && [worst slow max] >= $setup_floor && [worst fast min] >= $hold_floor
+        && [sta::max_slew_violation_count] <= $slew_floor && [sta::max_capacitance_violation_count] <= $load_floor} {
+      incr restored
+    } else {
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
+      $inst setLocation {*}$location
+      $inst setOrient $orient
+    }
+  }
+  puts "eco: $restored of $tried resized cells back to stepping A's size and place"
+}
 legalize
 global_route -end_incremental
 estimate_parasitics -global_routing

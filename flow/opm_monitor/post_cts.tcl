@@ -104,6 +104,55 @@ foreach name $macros {
 }
 estimate_parasitics -placement
 
+# SRAM CLOCK FEED (MARGIN_FLOW=on)
+# Each macro's buffer was tried on its own; together they all took the tree's first net, by wires
+# of 78 to 128 um, and that load made the registers below it late: with those wires cut, the input
+# registers' clocks at FF went from -9.9..+26.1 ps about the mean to -4.6..+2.7 ps, and the mean
+# came 11 ps earlier (run record margin-1, release 1.1's tree). One BUFx12 at that net's driver
+# fed them all in trial r-8, and its long wires then clocked the macros 13 to 18 ps after the mean.
+# So the macros' buffers go in groups by side of the partition: the net chosen feeds one BUFx12 at
+# its driver, which drives a BUFx12 at the middle of each group, which drives the group's buffers.
+if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
+  set groups {}
+  set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+  foreach name $macros {
+    set buffer_inst [[[[[$block findInst $name] findITerm wclk] getNet] getFirstOutput] getInst]
+    set chosen_net [[$buffer_inst findITerm A] getNet]
+    lassign [$buffer_inst getLocation] bx by
+    dict lappend groups [list [$chosen_net getName] [expr {$bx < $middle ? "west" : "east"}]] $buffer_inst
+  }
+  set feeds {}
+  dict for {key buffers} $groups {
+    lassign $key net_name side
+    set sx 0
+    set sy 0
+    foreach buffer_inst $buffers {
+      lassign [$buffer_inst getLocation] bx by
+      incr sx $bx
+      incr sy $by
+    }
+    set n [llength $buffers]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap b $buffers {get_pins [$b getName]/A}] \
+      -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]] \
+      -buffer_name sram_clock_group_$side -net_name sram_clock_grouped_$side
+    set group_buffer [$block findInst [get_full_name [get_cells sram_clock_group_${side}*]]]
+    [[$group_buffer findITerm Y] getNet] setSigType CLOCK
+    dict lappend feeds $net_name $group_buffer
+  }
+  dict for {net_name group_buffers} $feeds {
+    set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap b $group_buffers {get_pins [$b getName]/A}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock_feed \
+      -net_name sram_clock_fed
+    puts "clock tree: SRAM clock feed on $net_name for [llength $group_buffers] groups of macros"
+  }
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_fe* [$inst getName]]} { [[$inst findITerm Y] getNet] setSigType CLOCK }
+  }
+  estimate_parasitics -placement
+}
+
 foreach name $macros {
   set arrival [get_property [get_pins $name/wclk] arrival_min_rise]
   set buffer [[[[$block findInst $name] findITerm wclk] getNet] getFirstOutput]
@@ -130,10 +179,11 @@ if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
   set tolerance $::env(PORT_CLOCK_TOLERANCE)
   set slow_limit $::env(PORT_CLOCK_SLOW_LIMIT)
   set slow_mean [register_mean arrival_max_rise]
-  # A net that takes a register must keep the slowest clock transition of the tree as built: a
-  # leaf net that took a dozen moved registers gave them 100 ps at the slow corner, and sign-off
-  # 62.7 ps at TT against its 60 ps limit (run record margin-1, trial r-2).
-  set slew_cap 0.0
+  # A net that takes a register must keep its clock transition within PORT_CLOCK_SLEW_LIMIT (ps)
+  # at the slow corner, or the tree's worst as built if that is higher. A leaf net that took a
+  # dozen moved registers gave them 100 ps here, and sign-off 62.7 ps at TT against its 60 ps limit
+  # (run record margin-1, trial r-2); the tree's worst of 52.4 ps here read 36.3 ps at TT (r-3).
+  set slew_cap $::env(PORT_CLOCK_SLEW_LIMIT)
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max_rise]
     if {[string is double -strict $slew] && $slew > $slew_cap} { set slew_cap $slew }
@@ -257,7 +307,7 @@ if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
     if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend slow_after [expr {$arrival - $slow_mean}] }
   }
   set slow_after [lsort -real $slow_after]
-  puts [format "input register clocks at the slow corner: %+.1f..%+.1f ps about the mean %.1f ps; %d moves refused for the tree's transition of %.1f ps" \
+  puts [format "input register clocks at the slow corner: %+.1f..%+.1f ps about the mean %.1f ps; %d moves refused for a clock transition over %.1f ps" \
     [lindex $slow_after 0] [lindex $slow_after end] $slow_mean $refused $slew_cap]
   set spread_before [lsort -real $spread_before]
   set spread_after [lsort -real $spread_after]

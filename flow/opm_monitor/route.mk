@@ -16,6 +16,10 @@ export PORT_CLOCK_TOLERANCE = 6
 # A net is taken only if the slow corner's estimate keeps the register within this (ps) of that
 # corner's mean; sign-off's port skew limit is 44.4 ps.
 export PORT_CLOCK_SLOW_LIMIT = 35
+# A net that takes a register keeps its clock transition at the slow corner within this (ps): over
+# r-2 and r-3 the sign-off transition at TT was 0.63 to 0.69 of this estimate, so 75 ps reads
+# about 47 to 52 ps there, under sign-off's 60 ps limit.
+export PORT_CLOCK_SLEW_LIMIT = 75
 
 # TIMING REPAIR
 # Hold inside the partition reads a few ps worse in flat timing at the top.

@@ -50,6 +50,16 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PLACE_DENSITY = 0.55
+ifeq ($(MARGIN_FLOW),on)
+# With MARGIN_FLOW=on the stock repair step after placement gets the barred cells and keeps the
+# port buffers (pre_place_repair.tcl).
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/pre_place_repair.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/post_place_repair.tcl
+# Stepping B's result_ready path ended 3.5 to 7.6 ps above zero at sign-off on trials r-5 and r-6
+# (run record margin-1), its result outputs close behind: the result slice moves towards B's pins
+# at the west end, where stepping A's result paths have room (regions.tcl).
+export TOP_RESULT_SLICE = 0.40
+endif
 
 # SPARE CELLS
 # Fourteen clusters go among the registers of the register decode, the alarm aggregation and the

@@ -97,6 +97,27 @@ foreach {partition target} $::env(TOP_PARTITION_CLOCK_DELAYS) {
   lassign $best pin_master chain
   $delay swapMaster [[ord::get_db] findMaster $pin_master]
   if {[llength $chain]} { add_front $partition $chain }
+  # With MARGIN_FLOW=on a copy may ask for a clock earlier than any tree buffer at its pin gives
+  # (a negative delay): the buffer then goes if that comes nearer, and the pin hangs on the net
+  # that fed it.
+  if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on" && ![llength $chain] && $target < $best_added} {
+    set clock_iterm [[$block findInst $partition] findITerm core_clk]
+    set feed [[$delay findITerm A] getNet]
+    set delayed [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $feed
+    estimate_parasitics -placement
+    set added [expr {[pin_arrival $partition/core_clk] - $base}]
+    if {abs($added - $target) < abs($best_added - $target)} {
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed
+      set pin_master "no buffer"
+      set best_added $added
+    } else {
+      $clock_iterm disconnect
+      $clock_iterm connect $delayed
+    }
+  }
   puts [format "partition clock delay: %s, %s at the pin, front %s: %+.1f ps for %+.1f ps" $partition \
     $pin_master [expr {[llength $chain] ? [join $chain " + "] : "none"}] $best_added $target]
 }
@@ -112,10 +133,18 @@ foreach pin [get_fanout -from [get_ports result_ready] -endpoints_only -flat] {
   set clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
   dict lappend ready_captures [get_full_name [get_nets -of_objects $clock]] $clock
 }
+# TOP_READY_CLOCK_BUFFERS, where given, sets how many such buffers stand in a chain (default one).
+set ready_buffers 1
+if {[info exists ::env(TOP_READY_CLOCK_BUFFERS)]} { set ready_buffers $::env(TOP_READY_CLOCK_BUFFERS) }
 dict for {net clocks} $ready_captures {
-  puts "result_ready capture registers on $net: [llength $clocks]"
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $clocks -buffer_name ready_clock_delay \
-    -net_name ready_clock_delayed
+  puts "result_ready capture registers on $net: [llength $clocks], $ready_buffers clock buffers ahead"
+  set loads $clocks
+  for {set count 0} {$count < $ready_buffers} {incr count} {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -buffer_name ready_clock_delay \
+      -net_name ready_clock_delayed
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+    set loads [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+  }
 }
 
 # TIMING REPAIR

@@ -88,12 +88,14 @@ foreach inst [$block getInsts] {
 
 # RESULT REGISTERS
 # The output slice sits near 0.45 of the width, in reach of both the east pins of this stepping
-# and the west end of the edge.
+# and the west end of the edge. TOP_RESULT_SLICE, where given, sets another share of the width.
 set result_ports [lmap bterm [$block getBTerms] {
   if {![string match result_* [$bterm getName]]} continue
   set bterm
 }]
-set centre [expr {0.45 * [[$block getDieArea] dx] / double($dbu)}]
+set share 0.45
+if {[info exists ::env(TOP_RESULT_SLICE)]} { set share $::env(TOP_RESULT_SLICE) }
+set centre [expr {$share * [[$block getDieArea] dx] / double($dbu)}]
 set registers [concat {*}[lmap bterm $result_ports {
   registers_near [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
 }]]

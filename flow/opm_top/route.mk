@@ -16,13 +16,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # see post_cts.tcl.
 export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 5.9 u_monitor_1 7.5 u_monitor_2 3.3 u_monitor_3 2.5 \
   u_monitor_4 8.2 u_monitor_5 4.3 u_monitor_6 8.4 u_monitor_7 2.4
-# With MARGIN_FLOW=on the partition clocks its late input registers nearer its mean, which
-# widens every copy's window; these delays centre the windows as the flat reading of run
-# margin-1 (trial p-2) measured them. The pin buffers and front chains reach +13.9 ps at most,
-# which trial p-3 took for every copy.
+# With MARGIN_FLOW=on the partition's tree clocks its port registers within about 13 ps of its
+# mean at every corner (run record margin-1, trial r-10), and these delays centre each copy's
+# window as the flat reading of trial r-11 measured them at FF, the corner that binds. A negative
+# delay takes the tree buffer off the pin (post_cts.tcl).
 ifeq ($(MARGIN_FLOW),on)
-export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 21.1 u_monitor_1 15.4 u_monitor_2 19.6 u_monitor_3 21.5 \
-  u_monitor_4 17.1 u_monitor_5 15.8 u_monitor_6 30.9 u_monitor_7 19.1
+export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 15.4 u_monitor_1 27.0 u_monitor_2 12.5 u_monitor_3 16.2 \
+  u_monitor_4 10.3 u_monitor_5 21.6 u_monitor_6 24.7 u_monitor_7 18.2
 endif
 export TOP_SDC = $(TOP_ROOT)/constraints/opm_top.sdc
 
