@@ -139,6 +139,13 @@ MONITOR_HOLD_ECO_LAYERS := M2-M6
 MONITOR_HOLD_ECO_MARGIN := 12
 MONITOR_HOLD_ECO_INPUTS := core_rst_n tap_valid tap_data[*] win_start win_freeze reg_valid reg_write reg_addr[*] \
   reg_wdata[*] dump_credit scan_in[*]
+# Behind the data inputs the hold chains first go to LVT and are then shortened, each step only
+# while the input keeps MONITOR_HOLD_ECO_TRIM_KEEP (ps) of hold at FF: these inputs' setup at SS is
+# what the balanced tree leaves least of, the tap inputs first, then the register bus, then the
+# scan inputs (run record margin-1, trials r-8 to r-10b).
+MONITOR_HOLD_ECO_TRIM_INPUTS := tap_valid tap_data[*] win_start win_freeze reg_valid reg_write reg_addr[*] \
+  reg_wdata[*] dump_credit scan_in[*]
+MONITOR_HOLD_ECO_TRIM_KEEP := 14
 ifeq ($(MARGIN_FLOW),on)
 MONITOR_HOLD_ECO_FILES := flow/hold_eco.tcl flow/eco_steps.tcl flow/vt_recover.tcl
 MONITOR_BACKEND_ORFS += MARGIN_FLOW=on
@@ -147,6 +154,7 @@ HOLD_ECO_DB=$(MONITOR)/route/opm_monitor.odb HOLD_ECO_LIBS='$(MONITOR_FAST_LIBS)
   HOLD_ECO_RULES=$(MONITOR_PLATFORM)/rcx_patterns.rules HOLD_ECO_LAYERS=$(MONITOR_HOLD_ECO_LAYERS) \
   HOLD_ECO_MARGIN=$(MONITOR_HOLD_ECO_MARGIN) HOLD_ECO_REPORTS=$(MONITOR)/route/hold_eco \
   HOLD_ECO_DONT_USE='$(MONITOR_DONT_USE)' HOLD_ECO_INPUTS='$(MONITOR_HOLD_ECO_INPUTS)' \
+  HOLD_ECO_TRIM_INPUTS='$(MONITOR_HOLD_ECO_TRIM_INPUTS)' HOLD_ECO_TRIM_KEEP=$(MONITOR_HOLD_ECO_TRIM_KEEP) \
   HOLD_ECO_FILL_CELLS='$(shell $(MONITOR_BACKEND_ORFS) print-FILL_CELLS | sed 's/^FILL_CELLS: //')' \
   $(PNR) -threads $(THREADS) -exit flow/hold_eco.tcl 2>&1 | tee $(MONITOR)/route/hold_eco.log
 VT_RECOVER_DB=$(MONITOR)/route/opm_monitor.odb VT_RECOVER_LIBS='$(MONITOR_SLOW_LIBS)' VT_RECOVER_SDC=constraints/opm_monitor.sdc \

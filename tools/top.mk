@@ -79,7 +79,8 @@ endef
 top-place: $(TOP)/place/opm_top.def
 
 $(TOP)/stamps/place: $(TOP)/floorplan/opm_top.odb $(TOP_FLOW_INPUTS) flow/opm_top/regions.tcl \
-  flow/opm_top/post_global_place.tcl flow/spare_cells.tcl flow/opm_top/scan_stitch.tcl flow/opm_top/report_place.tcl FORCE
+  flow/opm_top/post_global_place.tcl flow/spare_cells.tcl flow/opm_top/scan_stitch.tcl flow/opm_top/report_place.tcl \
+  flow/opm_top/pre_place_repair.tcl flow/opm_top/post_place_repair.tcl FORCE
 	$(file >$@.command,$(TOP_PLACE))
 	@$(STAMP) $@ $(filter-out FORCE,$^) $@.command
 
