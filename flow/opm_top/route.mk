@@ -18,11 +18,14 @@ export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 5.9 u_monitor_1 7.5 u_monitor_2 
   u_monitor_4 8.2 u_monitor_5 4.3 u_monitor_6 8.4 u_monitor_7 2.4
 # With MARGIN_FLOW=on the partition's tree clocks its port registers within about 13 ps of its
 # mean at every corner (run record margin-1, trial r-10), and these delays centre each copy's
-# window as the flat reading of trial r-11 measured them at FF, the corner that binds. A negative
-# delay takes the tree buffer off the pin (post_cts.tcl).
+# window as the flat reading of trial r-13 measured them at FF, the corner that binds. A negative
+# delay takes the tree buffer off the pin (post_cts.tcl). The registers that capture result_ready
+# get a second tree buffer ahead of them (post_cts.tcl): on r-13 stepping B missed that path by
+# 26.6 ps at sign-off, with the result outputs 52 ps over in its ECO's reading.
 ifeq ($(MARGIN_FLOW),on)
-export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 15.4 u_monitor_1 27.0 u_monitor_2 12.5 u_monitor_3 16.2 \
-  u_monitor_4 10.3 u_monitor_5 21.6 u_monitor_6 24.7 u_monitor_7 18.2
+export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 6.1 u_monitor_1 4.3 u_monitor_2 3.6 u_monitor_3 16.5 \
+  u_monitor_4 10.3 u_monitor_5 -4.9 u_monitor_6 5.0 u_monitor_7 -11.9
+export TOP_READY_CLOCK_BUFFERS = 2
 endif
 export TOP_SDC = $(TOP_ROOT)/constraints/opm_top.sdc
 
