@@ -10,13 +10,16 @@ run made with them (r-1), which failed the partition's clock check. None of
 them is in the release flow: the steps are kept behind the make switch
 ``MARGIN_FLOW=on`` (off by default), because on the layouts that they give
 the partition's clock check, stepping B's setup and disturbed count, and
-the clock skew across the levels are not all held at once.
+the clock skew across the levels are not all held at once. On trial r-14
+(what ``MARGIN_FLOW=on`` builds from 822271a) all are held but stepping B's
+setup (+5.0 ps against +25.5 ps).
 
 Every trial was built from working trees between 9752489 and ce3053e, as
-stated in its row, and timed by sign-off's slack and electrical checks alone
-(``signoff run --only slack,electrical``, in a folder of its own; r-2 and
-r-3 with the clock check too); the own checks named were run on those
-folders. No trial had a full sign-off; r-1 was one.
+stated in its row (r-5 to r-15: working trees from af46b09), and timed by
+sign-off's slack and electrical checks alone (``signoff run --only
+slack,electrical``, in a folder of its own; the partition's from r-2 with the
+clock check too); the own checks named were run on those folders. No trial
+had a full sign-off; r-1 was one.
 Figures in ps; setup at SS, hold at the worst corner (FF in every case).
 
 Causes
@@ -509,9 +512,259 @@ copies' windows (its late register stays at +36.7 ps at FF, near release
 missed again. Not run on r-3: the clock skew check across levels, flat
 timing, full sign-off.
 
+Transition limit on the moves, and the top on it (r-5 to r-7)
+-------------------------------------------------------------
+
+Trials from a working tree at af46b09 (``MARGIN_FLOW=on``), 8 threads,
+timed by ``signoff run --only clocks,slack,electrical`` (partition) or
+``--only slack,electrical`` (tops), with the own clock skew check across the
+levels on A.
+
+r-5 keeps r-3's slow-corner bound on the partition's register moves and
+replaces its transition guard (the tree's worst before the moves, 52.4 ps in
+the flow's estimate) by a fixed limit of 75 ps at the slow corner
+(``PORT_CLOCK_SLEW_LIMIT``): over r-2 and r-3, sign-off's transition at TT
+was 0.63 to 0.69 of the flow's estimate, so 75 ps reads about 47 to 52 ps
+there, under the 60 ps limit. 27 of 111 input registers moved, 6 moves were
+refused, and the input registers' clocks went from +0.8..+37.8 to
+-1.7..+28.2 ps about the mean at FF (flow's estimate). The partition passed
+the clock check (port skew 30.3 ps at SS, 23.5 at TT, 24.8 at FF, limit
+44.4; transition 46.3 ps at TT), with setup +23.8 ps, hold +10.9 ps and
+1.5% SLVT: release 1.0's partition figures.
+
+At the top, r-5 also held the port buffers through the stock repair step
+after placement and gave that step the barred cells (it had loaded the
+design without them, which is where release 1.1's HB1xp67 cells come from).
+The port buffer check still failed on ``apb_rst_n``: its buffer was already
+gone after the timing-driven global placement, whose one real repair_design
+took it out; the hold in the repair step found all 872 port buffers in
+place. r-6 buffers again every input that has lost its buffer after global
+placement (scan ports excepted, as in release 1.1: one input, ``apb_rst_n``),
+and recentres the per-copy clock delays on r-5's windows, a copy's tree
+buffer at the pin going where it asks for a negative delay. r-7 moves the
+result slice from 0.45 to 0.40 of the width and refits the delays on r-5
+and r-6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - A setup / hold
+     - A electrical
+     - Clock skew across levels (FF windows by copy)
+     - B setup / hold
+     - B disturbed
+   * - r-5
+     - +55.1 / +7.1
+     - fails, ``apb_rst_n``
+     - fails at SS (-0.8) and FF (-27.3, tap into copy 2); windows 4.0 to 39.2
+     - +3.5 (``result_ready``) / +6.7
+     - 818 (3.66%)
+   * - r-6
+     - +69.4 / +5.8
+     - passes
+     - fails at SS (-1.0) and FF (-14.6, tap into copy 4); windows 2.0 to 23.3
+     - +7.6 / +0.8
+     - 1,021 (4.44%)
+   * - r-7
+     - +61.0 / +3.0 (tap spine, inside the top)
+     - passes
+     - fails at SS and FF; windows -14.5 to 16.3
+     - +20.2 (``result_ready``) / +3.3
+     - 748 (3.40%)
+
+The windows (the least margin into a copy plus the least margin out of it,
+at FF) moved by up to 21 ps between rebuilds, copies whose delay was not
+changed included; recentring did not converge on windows that narrow.
+
+Stepping B's ECO was also run by itself on the saved layouts of r-5's and
+r-6's A with other repair settings, the ECO's own reading after routing
+given for ``result_ready``: a setup margin of 30 ps (+12.9, but 1,922 cells
+disturbed, 8.60%); repair limited to a few cells at a time (nothing
+repaired); a higher area price (+10.4 and +8.0); no transition limit at the
+result outputs (-7.6, 303 cells changed); buffering only (-34.4); no buffer
+removal (-175.1). None was kept. On r-7's A, giving back each resized cell's
+old size where the paths through it keep 30 ps (``ECO_RESTORE_MARGIN``) took
+the resized cells from 291 to 93 and the disturbed count to 648 (2.95%),
+with ``result_ready`` unchanged.
+
+SRAM clocks and the partition's tree (r-8 to r-10c)
+---------------------------------------------------
+
+The spread of the partition's port registers, which sets both its clock
+check and the copies' windows at the top, has one cause. The step after the
+tree hangs each SRAM's clock buffer on the tree net that clocks it nearest
+40 ps ahead of the registers' mean; each was tried alone, and all eight took
+the tree's first net, by wires of 78 to 128 um. Read on release 1.1's tree
+with those eight wires cut (the flow's estimate), the input registers'
+clocks went from -9.9..+26.1 ps about the mean at FF to -4.6..+2.7 ps
+(-23.7..+31.1 to -12.4..+0.1 ps at SS), and the mean came 11 ps earlier.
+The tree builder's own tree, with the same options, had been balanced; its
+useful skew (``-useful_skew 0``, and ``-max_skew`` of 15 to 25 ps) changed
+nothing there.
+
+From r-8 the margin flow feeds the SRAM buffers through buffers of their
+own: in r-8 one BUFx12 at the first net's driver drove all eight (the
+macros then came 13 to 18 ps after the mean); from r-9 that buffer drives
+one BUFx12 at the middle of each side's four macros (19 to 20 ps after the
+mean). No input register is then more than 6 ps late, and none moves. The
+input paths' setup at SS then bound, so the hold ECO after routing first
+changes the hold chains behind the data inputs to LVT and shortens them
+while 14 ps of hold stays at FF (the top's trim, ``HOLD_ECO_TRIM_INPUTS``):
+the tap inputs in r-10, then the register bus and window inputs (r-10b) and
+the scan inputs (r-10c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Port skew SS / TT / FF (limit 44.4)
+     - Clock transition at TT
+     - Setup (SS)
+     - Hold (FF)
+     - SLVT
+   * - r-5 (moves)
+     - 30.3 / 23.5 / 24.8
+     - 46.3
+     - +23.8
+     - +10.9
+     - 1.5%
+   * - r-8
+     - 12.6 / 9.2 / 7.9
+     - 31.7
+     - -3.4 (``tap_data[74]``)
+     - +10.6
+     - not read
+   * - r-9
+     - passes
+     - passes
+     - -0.6 (``tap_data[65]``)
+     - +11.4
+     - 1.4%
+   * - r-10
+     - 12.0 / 9.5 / 8.3
+     - 31.8
+     - +7.5 (``reg_addr[5]``)
+     - +11.4
+     - 1.3%
+   * - r-10b
+     - passes
+     - passes
+     - +13.8 (``scan_in[1]``)
+     - +11.4
+     - 1.3%
+   * - r-10c
+     - 12.0 / 9.5 / 8.3
+     - 31.8
+     - +22.0 (``win_freeze``)
+     - +11.4
+     - 1.3%
+
+r-10c meets release 1.0's partition figures (+18.0, +9.9, 3.2%) with the
+tree balanced at every corner, and its cell area (8,803 um^2, 55% by the
+flow's report) is release 1.1's (8,792 um^2). The SRAM clocks now come about
+20 ps after the registers' mean in the flow's estimate, not before it; hold
+into the macros closes with buffers, and the flow's repairs added as many
+hold buffers in r-9 (2,547) as in r-5 (2,539).
+
+The top on the balanced partition (r-11 to r-14)
+------------------------------------------------
+
+Built with the partition of r-10 (r-11, r-12) or r-10c (r-13, r-14), the
+SRAM feed and the port buffer mend in place, the result slice at 0.40 and
+stepping B's ECO giving back sizes where timing allows (30 ps); from r-13
+also places. The windows are the copies' least margin into them plus that
+out of them at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - A setup / hold
+     - Clock skew across levels
+     - B setup / hold
+     - B disturbed
+   * - r-11
+     - all per-copy delays 0; two tree buffers ahead of the result_ready
+       capture registers
+     - +44.1 (register bus out) / +4.7
+     - fails at FF; windows -5.1 to 39.6
+     - -15.5 (tap input) / +4.3
+     - 1,496 (6.72%)
+   * - r-12
+     - delays centred on r-11; one capture buffer
+     - +60.1 / +4.6
+     - fails at FF (-3.8); centred within 5 ps, windows -7.2 to 42.4
+     - -3.1 (tap input) / +4.3; transition over the limit at SS on two
+       pins
+     - 891 (4.05%)
+   * - r-13
+     - partition r-10c; sizes and places given back
+     - +56.0 / +5.0
+     - fails at SS and FF (-16.7, tap into copy 7); windows 18.1 to 38.1
+     - -26.6 (``result_ready``) / +5.4
+     - 614 (2.77%)
+   * - r-14
+     - delays centred on r-13; two capture buffers
+     - +89.4 / +5.7
+     - passes at SS and FF, least margin +7.9 at FF (register bus out of
+       copy 7); windows 19.7 to 38.9 at FF, each centred within 3 ps
+     - +5.0 (``result_ready``) / +5.7
+     - 651 (2.92%)
+   * - r-15
+     - r-14 with the result slice at 0.34 of the width
+     - +69.7 / +7.1
+     - fails at FF (-7.1, tap into copy 3); windows 24.7 to 42.3 at FF, off
+       centre by up to 28 ps
+     - +8.8 (``result_ready``) / +8.0
+     - 1,067 (4.74%)
+
+On the saved layout of r-12's A, stepping B's ECO by itself gave back 546 of
+603 resized cells (size only) or 462 (size and place), and its disturbed
+count went from 891 to 777 (3.53%); of the cells it still moves, 75 are
+registers, some taken over 300 um, which happens inside the repair and not
+in the legalization after it (at most 0.9 um there), and which the repair's
+own option to move no cells did not change.
+
+What r-5 to r-15 show
+---------------------
+
+- The partition's port register spread came from hanging the SRAM clock
+  buffers on the tree's first net by long wires. Fed through buffers of
+  their own, the tree holds its 212 port registers within 12 ps of the
+  mean at SS and 8 ps at FF (sign-off), with no register moved after the
+  tree; with the hold chains behind the data inputs trimmed, the partition
+  meets release 1.0's figures (r-10c: +22.0 / +11.4 / 1.3%).
+- The copies' windows are then set by the top, and they moved by up to 20
+  ps between rebuilds of the top, copies whose delay was not changed
+  included (r-11, r-12: -7 to 42 ps at FF). Recentred on r-13, whose windows
+  were 18 to 38 ps wide, r-14 passed the check across the levels at SS and
+  FF with every copy centred within 3 ps and +7.9 ps least margin (release
+  1.1: +0.4 ps). r-15, with only the result slice moved, kept windows of 25
+  to 42 ps but off centre by up to 28 ps, and failed at FF: the per-copy
+  delays hold only for the top layout that they were measured on.
+- Stepping A holds release 1.0's figures (+49.9 / +4.5) on these layouts
+  but two: hold on r-7 (+3.0, a tap spine path inside the top) and setup on
+  r-11 (+44.1, the register bus out of the partitions); the mended port
+  buffer passes the electrical check on every layout from r-6.
+- Stepping B does not: its ECO left ``result_ready`` or the tap inputs
+  short on every layout (from -26.6 to +20.2 ps at sign-off), and its
+  disturbed count fell under 3% only with the sizes and places given back
+  (r-13, r-14). The ECO's own reading of ``result_ready`` after routing was
+  10 to 20 ps off sign-off's, either way. A second tree buffer ahead of the
+  capture registers took them from 60 to 33 ps before the reference
+  register at SS (r-5 to r-14); the slice nearer B's pins gained 3.8 ps at
+  sign-off and took the disturbed count to 4.74% (r-15). On r-14, the
+  margin flow's best layout, stepping B's setup (+5.0 ps against +25.5 ps)
+  is the one figure of the release aim not met, with the B1 ECO and the
+  full sign-off not run on it.
+
 Not run here
 ------------
 
 Full sign-off on any trial; the scan and equivalence checks on the trial
-layouts of p-1 to p-7 and r-2 to r-3; B1's sign-off on any trial; the clock
-skew check on any trial B before b-1 and on r-3.
+layouts of p-1 to p-7 and r-2 to r-15; B1's ECO and sign-off on any trial
+after b-1; the clock skew check on any trial B before b-1, on r-3 and on
+the B of r-5 to r-15 (it was run on their A); flat timing on r-3 to r-15;
+the floorplan and spare checks on r-5 to r-15.

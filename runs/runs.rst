@@ -450,6 +450,39 @@ timing view are estimates.
      - not read
      - r-3: B 985 disturbed (4.39%); A's electrical check fails on apb_rst_n
      - margin-1.rst
+   * - margin-1-r5
+     - opm_monitor moves bounded by a 75 ps clock transition limit (r-5); A and B on it with the top's port buffer and delay changes (r-5 to r-7)
+     - working trees from af46b09 (MARGIN_FLOW=on)
+     - final; sign-off clocks, slack and electrical (partition), slack and electrical (tops); own skew check on A
+     - r-5: partition +23.8; A +55.1 to +69.4; B +3.5 to +20.2 (result_ready)
+     - B under its +25.5 aim
+     - partition +10.9; A +3.0 to +7.1; B +0.8 to +6.7 at FF; skew across levels fails on A
+     - not read
+     - not read
+     - B 748 to 1,021 disturbed (3.40% to 4.44%); A's electrical check fails on apb_rst_n in r-5 only
+     - margin-1.rst
+   * - margin-1-r10
+     - opm_monitor: SRAM clocks fed through buffers of their own, input hold chains trimmed (r-8 to r-10c)
+     - working trees from af46b09 (MARGIN_FLOW=on; r-10c as ec28662 builds it)
+     - final; sign-off clocks, slack and electrical
+     - r-10c: +22.0 (win_freeze)
+     - 0
+     - r-10c: +11.4 at FF; port skew 12.0 / 9.5 / 8.3 ps at SS / TT / FF
+     - not read
+     - not read
+     - r-10c: 1.3% SLVT, 0 input registers moved
+     - margin-1.rst
+   * - margin-1-r14
+     - opm_top, steppings A and B on the partition of r-10 or r-10c: delays recentred, result slice, sizes given back in B's ECO (r-11 to r-15; r-14 as 822271a builds it)
+     - working trees from ec28662 (MARGIN_FLOW=on)
+     - final; sign-off slack and electrical; own skew check on A
+     - r-14: A +89.4, B +5.0 (result_ready)
+     - B under its +25.5 aim
+     - r-14: A +5.7, B +5.7 at FF; skew across levels least +7.9 at FF (A)
+     - not read
+     - not read
+     - r-14: B 651 disturbed (2.92%)
+     - margin-1.rst
 
 Outlines at RTL freeze
 ----------------------

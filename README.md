@@ -57,7 +57,8 @@ check in `own-checks-b` only, and add the margin steps on trial behind
 `MARGIN_FLOW=on`, which is off by default and leaves the release flow as
 it was (Open items). Between 6a35d0d and ed4bcff the margin flow was the
 default, for one release run that failed (run r-1 in
-`runs/margin-1.rst`); at d34040b release 1.1's flow rebuilt stepping B
+`runs/margin-1.rst`); at d34040b and at ec28662 (after the margin flow's
+SRAM clock feed and top changes) release 1.1's flow rebuilt stepping B
 equal to its committed base digest.
 
 The clock fix of this release: every partition's clock pin now has a tree
@@ -180,13 +181,33 @@ of this run at all four levels.
   4.39% disturbed). The steps stay behind `make MARGIN_FLOW=on` (off by
   default; from ce3053e it builds r-3), and release 1.1's flow, the
   default, still rebuilds B equal to its committed base digest (checked
-  at d34040b). This item is not closed; the record is `runs/margin-1.rst`.
+  at d34040b). Later trials found the cause of the partition's port
+  register spread: its eight SRAM clock buffers all hung on the tree's first
+  net by wires of 78 to 128 um, which made the registers below them late.
+  Fed through buffers of their own (from 33c25dd, margin flow only), the
+  tree holds every port register within 12 ps of its mean at SS and 8 ps at
+  FF with no register moved, and with the input hold chains trimmed the
+  partition meets release 1.0's figures and its clock check (trial r-10c:
+  +22.0 ps setup, +11.4 ps hold, 1.3% SLVT). On it, with the top's per-copy
+  delays recentred and two tree buffers ahead of the result_ready capture
+  registers (trial r-14, what `MARGIN_FLOW=on` builds from 822271a),
+  stepping A gave +89.4 ps setup and +5.7 ps hold, the clock skew check
+  across the levels passed with +7.9 ps least margin at FF, and stepping
+  B's ECO disturbed 2.92% of the cells; stepping B's setup (+5.0 ps against
+  +25.5 ps, on `result_ready`) is the one figure still short. Trials are
+  timed by sign-off's slack, electrical and clock checks only; B1 and a full
+  sign-off were not run on them. This item is not closed; the record is
+  `runs/margin-1.rst`.
 - Stepping B's ECO is sensitive to A's layout: of the top layouts built
   while the clock delays were set, one gave a B with 9.0% of its cells
   disturbed and -5.4 ps of setup, another 3.43%; the kept one gives
   2.75% (`runs/top-5-skew.rst`).
 - The SRAM clocks are 24 to 28 ps early at FF, not the planned 40 ps.
-  Hold into every macro closes with buffers (sign-off passes).
+  Hold into every macro closes with buffers (sign-off passes). The way
+  they are hung on the tree makes the partition's port registers late
+  (previous item); fed through their own buffers in the margin flow, they
+  come about 20 ps after the registers' mean instead, in the flow's
+  estimate.
 - The SRAM's timing view is typical only, with a 10% derate, so every
   slack above is an estimate.
 - Mutant survivors stay listed: the reset value of the partition's
@@ -203,8 +224,9 @@ of this run at all four levels.
   flow's repair stage after placement (`3_6_place_repair_timing`) loads
   the design without the dont-use list, and its repair put HB1xp67 on 831
   input port buffers and rebuffered nets, read from r-1's stage databases
-  (none before that stage). Sign-off passes with them; not changed, since
-  any change to the top's flow rebuilds A and B.
+  (none before that stage). Sign-off passes with them; not changed in the
+  release flow, since any change to the top's flow rebuilds A and B. The
+  margin flow gives that stage the dont-use list (from 33c25dd).
 - The locked `cells` limits (48,000 partition, 24,000 top) are twice the
   specification's size estimates; the measured counts are given against both.
 
