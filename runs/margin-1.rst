@@ -15,7 +15,7 @@ the clock skew across the levels are not all held at once. On trial r-14
 setup (+5.0 ps against +25.5 ps).
 
 Every trial was built from working trees between 9752489 and ce3053e, as
-stated in its row (r-5 to r-15: working trees from af46b09), and timed by
+stated in its row (r-5 to r-17: working trees from af46b09), and timed by
 sign-off's slack and electrical checks alone (``signoff run --only
 slack,electrical``, in a folder of its own; the partition's from r-2 with the
 clock check too); the own checks named were run on those folders. No trial
@@ -667,14 +667,18 @@ flow's report) is release 1.1's (8,792 um^2). The SRAM clocks now come about
 into the macros closes with buffers, and the flow's repairs added as many
 hold buffers in r-9 (2,547) as in r-5 (2,539).
 
-The top on the balanced partition (r-11 to r-14)
+The top on the balanced partition (r-11 to r-17)
 ------------------------------------------------
 
-Built with the partition of r-10 (r-11, r-12) or r-10c (r-13, r-14), the
-SRAM feed and the port buffer mend in place, the result slice at 0.40 and
-stepping B's ECO giving back sizes where timing allows (30 ps); from r-13
-also places. The windows are the copies' least margin into them plus that
-out of them at FF.
+Built with the partition of r-10 (r-11, r-12) or r-10c (r-13 to r-17), the
+SRAM feed and the port buffer mend in place, the result slice at 0.40
+unless stated and stepping B's ECO giving back sizes where timing allows
+(30 ps); from r-13 also places. r-11 to r-15 ran in the working tree of
+the earlier trials, r-14 again from a clean worktree at 822271a (6 threads:
+stepping A's base layers equal to r-14's, stepping B's ECO reading and
+count alike), and r-16 and r-17 in that worktree with the changes named.
+The windows are the copies' least margin into them plus that out of them
+at FF.
 
 .. list-table::
    :header-rows: 1
@@ -719,6 +723,20 @@ out of them at FF.
        centre by up to 28 ps
      - +8.8 (``result_ready``) / +8.0
      - 1,067 (4.74%)
+   * - r-16
+     - r-14 with stepping A's own budget on the result outputs (the result
+       stream built for B's budget on result_ready only)
+     - not read
+     - not read
+     - not read (the ECO's reading: ``result_ready`` -11.2)
+     - 571 (2.59%): 173 removed, against 312 on r-14
+   * - r-17
+     - r-16 with the result slice at 0.34 of the width
+     - +60.4 / +8.4
+     - fails at FF (-6.0, tap into copy 3); windows as on r-15 within 2 ps
+     - +2.9 (``result_ready``) / +8.3; transition 0.327 ns at SS on one
+       pin (limit 0.32)
+     - 668 (2.99%)
 
 On the saved layout of r-12's A, stepping B's ECO by itself gave back 546 of
 603 resized cells (size only) or 462 (size and place), and its disturbed
@@ -727,7 +745,7 @@ registers, some taken over 300 um, which happens inside the repair and not
 in the legalization after it (at most 0.9 um there), and which the repair's
 own option to move no cells did not change.
 
-What r-5 to r-15 show
+What r-5 to r-17 show
 ---------------------
 
 - The partition's port register spread came from hanging the SRAM clock
@@ -743,7 +761,9 @@ What r-5 to r-15 show
   FF with every copy centred within 3 ps and +7.9 ps least margin (release
   1.1: +0.4 ps). r-15, with only the result slice moved, kept windows of 25
   to 42 ps but off centre by up to 28 ps, and failed at FF: the per-copy
-  delays hold only for the top layout that they were measured on.
+  delays hold only for the top layout that they were measured on. The same
+  layout gives the same windows (r-15 and r-17 within 2 ps), so a layout
+  can be recentred once it is fixed (r-13 to r-14).
 - Stepping A holds release 1.0's figures (+49.9 / +4.5) on these layouts
   but two: hold on r-7 (+3.0, a tap spine path inside the top) and setup on
   r-11 (+44.1, the register bus out of the partitions); the mended port
@@ -755,7 +775,13 @@ What r-5 to r-15 show
   10 to 20 ps off sign-off's, either way. A second tree buffer ahead of the
   capture registers took them from 60 to 33 ps before the reference
   register at SS (r-5 to r-14); the slice nearer B's pins gained 3.8 ps at
-  sign-off and took the disturbed count to 4.74% (r-15). On r-14, the
+  sign-off and took the disturbed count to 4.74% (r-15). Of the 464 cells
+  that B's ECO removed or moved on r-14, 418 lie in the fan-in of the
+  result outputs: A's repeaters towards its own pins, which it builds for
+  B's tighter budget. With A's own budget there (r-16) B's ECO removed 173
+  cells instead of 312, and with the slice at 0.34 as well (r-17) the
+  disturbed count stayed under 3%, but setup at sign-off did not come up
+  (+2.9 ps). On r-14, the
   margin flow's best layout, stepping B's setup (+5.0 ps against +25.5 ps)
   is the one figure of the release aim not met, with the B1 ECO and the
   full sign-off not run on it.
@@ -764,7 +790,7 @@ Not run here
 ------------
 
 Full sign-off on any trial; the scan and equivalence checks on the trial
-layouts of p-1 to p-7 and r-2 to r-15; B1's ECO and sign-off on any trial
+layouts of p-1 to p-7 and r-2 to r-17; B1's ECO and sign-off on any trial
 after b-1; the clock skew check on any trial B before b-1, on r-3 and on
-the B of r-5 to r-15 (it was run on their A); flat timing on r-3 to r-15;
-the floorplan and spare checks on r-5 to r-15.
+the B of r-5 to r-17 (it was run on their A); flat timing on r-3 to r-17;
+the floorplan and spare checks on r-5 to r-17; any sign-off check on r-16.
