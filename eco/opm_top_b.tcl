@@ -3,6 +3,16 @@ define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_START)
+
+# CELLS BARRED
+# ECO_DONT_USE, where given, bars from repair the cells that stepping A's flow bars, the scan flops
+# excepted, so that repair may still give a result register a stronger drive. Without it the ECO
+# added weak and hold cells (INVxp33, HB1xp67) that stepping A's flow never uses; with the scan
+# flops barred as well, the result outputs stayed 74 ps short before routing (run record margin-1,
+# trial r-19).
+if {[info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) ne ""} {
+  set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
+}
 set block [ord::get_db_block]
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
@@ -200,10 +210,21 @@ set slack [report_stream routed]
 # extraction does. The margin is zero, so that only paths that the ECO broke are touched, and
 # each kind of repair runs only where its check failed: a setup repair where only hold failed
 # resized hundreds of cells (run record margin-1, trial p-6).
-if {[dict get $slack setup] < 0 || [dict get $slack hold] < 0} {
+# ECO_SETUP_AIM (ps), where given, is the setup margin of this round: it runs wherever the routed
+# setup slack ends under it. The estimates on global routes read stepping B's result_ready path
+# some 40 ps worse than extraction, so repair there gives up short of what the routed path can
+# reach; the round on extracted wires took it from +19.5 to +22.8 ps (run record margin-1,
+# trial r-19).
+set setup_aim 0
+set setup_options {}
+if {[info exists ::env(ECO_SETUP_AIM)] && $::env(ECO_SETUP_AIM) ne ""} {
+  set setup_aim $::env(ECO_SETUP_AIM)
+  set setup_options [list -setup_margin $setup_aim]
+}
+if {[dict get $slack setup] < $setup_aim || [dict get $slack hold] < 0} {
   global_route -start_incremental
-  if {[dict get $slack setup] < 0} {
-    repair_timing -setup -skip_pin_swap
+  if {[dict get $slack setup] < $setup_aim} {
+    repair_timing -setup -skip_pin_swap {*}$setup_options
   }
   if {[dict get $slack hold] < 0} {
     repair_timing -hold -hold_margin 0 -hold_missed_only -skip_size_down

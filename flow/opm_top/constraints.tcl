@@ -23,11 +23,10 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 485 [get_ports {tap_valid[*] 
 # STEPPING B'S RESULT STREAM BUDGETS
 # Stepping B's ECO gives result_ready and the result outputs 445 ps outside, against stepping A's
 # 355, and rebuilds only the wires and port buffers to the moved pins. With MARGIN_FLOW=on the
-# flow builds the logic behind those pins for B's budgets from the start.
-# The repair aims 40 ps above zero everywhere (route.mk), so these budgets are set 40 ps below
-# B's: together they come to B's 445 ps, and the result stream is not rebuffered towards
-# stepping A's pins past what B needs, since B's ECO takes those buffers out again.
+# flow builds the logic behind result_ready for B's budget from the start. The repair aims 40 ps
+# above zero everywhere (route.mk), so that budget is set 40 ps below B's: together they come to
+# B's 445 ps. The result outputs keep stepping A's budget: built for B's, they got repeaters
+# towards A's pins that B's ECO took out again (run record margin-1, trials r-14 and r-16).
 if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on"} {
   set_input_delay {*}[at_mean_arrival core_clk] -max 405 [get_ports result_ready]
-  set_output_delay {*}[at_mean_arrival core_clk] -max 405 [get_ports {result_valid result_data[*]}]
 }

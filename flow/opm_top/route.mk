@@ -20,12 +20,13 @@ export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 5.9 u_monitor_1 7.5 u_monitor_2 
 # mean at every corner (run record margin-1, trial r-10), and these delays centre each copy's
 # window as the flat reading of trial r-13 measured them at FF, the corner that binds. A negative
 # delay takes the tree buffer off the pin (post_cts.tcl). The registers that capture result_ready
-# get a second tree buffer ahead of them (post_cts.tcl): on r-13 stepping B missed that path by
-# 26.6 ps at sign-off, with the result outputs 52 ps over in its ECO's reading.
+# get three tree buffers ahead of them (post_cts.tcl): stepping B's setup on that path read -26.6
+# ps at sign-off with one (r-13), +5.0 with two (r-14) and +30.2 with three (r-19); the same
+# registers drive the result outputs, which the later clock costs as much.
 ifeq ($(MARGIN_FLOW),on)
 export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 6.1 u_monitor_1 4.3 u_monitor_2 3.6 u_monitor_3 16.5 \
   u_monitor_4 10.3 u_monitor_5 -4.9 u_monitor_6 5.0 u_monitor_7 -11.9
-export TOP_READY_CLOCK_BUFFERS = 2
+export TOP_READY_CLOCK_BUFFERS = 3
 endif
 export TOP_SDC = $(TOP_ROOT)/constraints/opm_top.sdc
 
