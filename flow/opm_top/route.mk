@@ -34,7 +34,7 @@ export TOP_SDC = $(TOP_ROOT)/constraints/opm_top.sdc
 export HOLD_SLACK_MARGIN = 10
 # With MARGIN_FLOW=on the repair after the tree aims setup 40 ps above zero: its estimates read the
 # alarm aggregation's adders 10 to 25 ps worse than sign-off does, and release 1.0 signed off with
-# +49.9 ps there. constraints.tcl then also builds the result stream for stepping B's budgets.
+# +49.9 ps there. constraints.tcl then also builds the result_ready paths for stepping B's budget.
 ifeq ($(MARGIN_FLOW),on)
 export SETUP_SLACK_MARGIN = 40
 endif
