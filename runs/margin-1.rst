@@ -6,16 +6,18 @@ the partition's hold (+5.4 ps against +9.9 ps), stepping A's setup (+42.5
 ps against +49.9 ps) and stepping B's setup (+8.1 ps against +25.5 ps). Its
 SLVT share also rose (partition 3.7% against 3.2%, whole block 3.5% against
 3.0%). This record follows the trials that went after them, and the one release
-run made with them (r-1), which failed the partition's clock check. None of
-them is in the release flow: the steps are kept behind the make switch
-``MARGIN_FLOW=on`` (off by default), because on the layouts that they give
-the partition's clock check, stepping B's setup and disturbed count, and
-the clock skew across the levels are not all held at once. On trial r-14
-(what ``MARGIN_FLOW=on`` builds from 822271a) all are held but stepping B's
-setup (+5.0 ps against +25.5 ps).
+run made with them (r-1), which failed the partition's clock check. Until
+88830a9 none of them was in the release flow: the steps were kept behind
+the make switch ``MARGIN_FLOW=on`` (off by default), because on the layouts
+that they gave the partition's clock check, stepping B's setup and
+disturbed count, and the clock skew across the levels were not all held at
+once. On trial r-14 (what ``MARGIN_FLOW=on`` builds from 822271a) all were
+held but stepping B's setup (+5.0 ps against +25.5 ps); on trial r-19c
+(what it builds from 88830a9, where it became the default) all are held.
 
 Every trial was built from working trees between 9752489 and ce3053e, as
-stated in its row (r-5 to r-17: working trees from af46b09), and timed by
+stated in its row (r-5 to r-17: working trees from af46b09; r-18 and r-19
+from da18038), and timed by
 sign-off's slack and electrical checks alone (``signoff run --only
 slack,electrical``, in a folder of its own; the partition's from r-2 with the
 clock check too); the own checks named were run on those folders. No trial
@@ -745,6 +747,80 @@ registers, some taken over 300 um, which happens inside the repair and not
 in the legalization after it (at most 0.9 um there), and which the repair's
 own option to move no cells did not change.
 
+Stepping B's result_ready (r-18, r-19)
+--------------------------------------
+
+On r-14 the registers that capture ``result_ready`` (the result stream's
+data and valid registers) were clocked 37 ps before the register that
+sign-off counts the port budget from, and the path from B's moved pin
+reached them through four repeaters and seven gates. r-18 and r-19 give
+them a third tree buffer (``TOP_READY_CLOCK_BUFFERS``); r-19 also gives the
+result outputs stepping A's own budget, as r-16 did. Both were built in
+worktrees at da18038 with those changes (8 threads), on the partition of
+r-10c and with r-14's per-copy delays, and timed by ``signoff run --only
+slack,electrical`` with the own clock skew check on A. Stepping B's ECO was
+then run by itself on r-19's A with other settings, the ECO's own reading
+after routing given; r-19b and r-19c are the settings kept, built by make
+and timed by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - A setup / hold
+     - Clock skew across levels
+     - B setup / hold
+     - B disturbed
+   * - r-18
+     - r-14 with three capture buffers
+     - +77.9 / +7.1
+     - passes at SS and FF, least margin +9.0 at FF (tap into a copy)
+     - +28.3 / +7.6; transition 0.335 ns at SS on one pin (limit 0.32)
+     - 774 (3.45%)
+   * - r-19
+     - r-18 with stepping A's own budget on the result outputs
+     - +77.1 / +6.4
+     - passes at SS and FF, least margin +7.3 at FF (dump stream out of
+       copy 7); every copy centred within 3 ps
+     - +30.2 / +6.9
+     - 763 (3.43%)
+   * - r-19b
+     - r-19's A; B's ECO barred from the cells that A's flow bars, scan
+       flops excepted
+     - as r-19
+     - as r-19
+     - +23.6 (``result_ready``) / +6.5
+     - 593 (2.66%)
+   * - r-19c
+     - r-19b with a repair round on extracted wires to a 30 ps margin
+     - as r-19
+     - as r-19
+     - +28.5 (``result_ready``) / +7.4
+     - 601 (2.70%)
+
+B's ECO had used no list of barred cells: on r-19 it added weak and hold
+cells that A's flow never uses (INVxp33, HB1xp67) and resized 286 cells.
+With the list of A's flow (r-19 ECO alone) it disturbed 458 cells (2.06%),
+but with the scan flops barred too the result registers could not be sized
+up and the result outputs read 74 ps short before routing and +0.5 ps after
+it. Without the scan flops in the list (r-19b) the ECO read
+``result_ready`` +19.5 and the result outputs +22.7 ps after routing,
+and sign-off +23.6 ps. The repair on global routes ends there at -19.5 ps:
+its estimate reads that path some 40 ps worse than extraction does. A
+repair round on extracted wires with a setup margin of 30 ps
+(``ECO_SETUP_AIM``) took the ECO's reading to +22.8 ps for 8 more cells
+(r-19c); a margin of 50 ps gave the same, and 15 ps does not start the
+round. Neither the repair's option to move no cells nor that to place no
+cells again changed r-19's ECO (763 cells both).
+
+r-19c meets release 1.0's figures at the tops: A +77.1 / +6.4 (+49.9 /
++4.5), B +28.5 / +7.4 (+25.5 / +2.5), B disturbed 2.70% (at most 3%), clock
+skew across levels passing with +7.3 ps least margin. Its flow became the
+default at 88830a9 (stepping B's base digest and frozen except list written
+from it); B1's ECO ran on r-19b's B (49 spares taken into use, layers M5 to
+M9 unchanged, splice and layer comparison passing).
+
 What r-5 to r-17 show
 ---------------------
 
@@ -781,16 +857,17 @@ What r-5 to r-17 show
   B's tighter budget. With A's own budget there (r-16) B's ECO removed 173
   cells instead of 312, and with the slice at 0.34 as well (r-17) the
   disturbed count stayed under 3%, but setup at sign-off did not come up
-  (+2.9 ps). On r-14, the
-  margin flow's best layout, stepping B's setup (+5.0 ps against +25.5 ps)
-  is the one figure of the release aim not met, with the B1 ECO and the
-  full sign-off not run on it.
+  (+2.9 ps). On r-14 stepping B's setup (+5.0 ps against +25.5 ps) was
+  the one figure of the release aim not met; r-18 and r-19 (above) close
+  it.
 
 Not run here
 ------------
 
 Full sign-off on any trial; the scan and equivalence checks on the trial
 layouts of p-1 to p-7 and r-2 to r-17; B1's ECO and sign-off on any trial
-after b-1; the clock skew check on any trial B before b-1, on r-3 and on
+after b-1 (B1's ECO alone ran on r-19b); the clock skew check on any trial B before b-1, on r-3 and on
 the B of r-5 to r-17 (it was run on their A); flat timing on r-3 to r-17;
 the floorplan and spare checks on r-5 to r-17; any sign-off check on r-16.
+On r-18 and r-19: the full sign-off, scan, equivalence, flat timing, the
+floorplan and spare checks, and the clock skew check on B; B1's sign-off.

@@ -483,6 +483,17 @@ timing view are estimates.
      - not read
      - r-14: B 651 disturbed (2.92%)
      - margin-1.rst
+   * - margin-1-r19
+     - opm_top, steppings A and B: three tree buffers ahead of the result_ready capture registers, A's own budget on the result outputs (r-18, r-19); B's ECO with A's barred cells but the scan flops, and a setup round on extracted wires (r-19b, r-19c)
+     - working trees at da18038 with the changes of 1603f50 and 88830a9 (MARGIN_FLOW=on)
+     - final; sign-off slack and electrical; own skew check on A
+     - r-19c: A +77.1, B +28.5 (result_ready)
+     - 0
+     - r-19c: A +6.4, B +7.4 at FF; skew across levels least +7.3 at FF (A)
+     - not read
+     - not read
+     - r-19c: B 601 disturbed (2.70%)
+     - margin-1.rst
 
 Outlines at RTL freeze
 ----------------------
