@@ -136,15 +136,108 @@ foreach pin [get_fanout -from [get_ports result_ready] -endpoints_only -flat] {
 # TOP_READY_CLOCK_BUFFERS, where given, sets how many such buffers stand in a chain (default one).
 set ready_buffers 1
 if {[info exists ::env(TOP_READY_CLOCK_BUFFERS)]} { set ready_buffers $::env(TOP_READY_CLOCK_BUFFERS) }
-dict for {net clocks} $ready_captures {
-  puts "result_ready capture registers on $net: [llength $clocks], $ready_buffers clock buffers ahead"
-  set loads $clocks
-  for {set count 0} {$count < $ready_buffers} {incr count} {
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -buffer_name ready_clock_delay \
-      -net_name ready_clock_delayed
-    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
-    set loads [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+
+# With MARGIN_FLOW=on the chain is measured instead. Sign-off's clock check holds every register on
+# a port path within 5% of the period (44.4 ps) of those registers' mean arrival, at every corner,
+# and where the tree puts the capture registers changes from layout to layout: 37 ps before the
+# mean with two buffers on one (run record margin-1, r-14), 81 ps after it with three on another
+# (r-20), which failed that check. TOP_READY_CLOCK_LIMIT (ps) is then the latest that a capture
+# register may come after the mean at the slow corner, by this step's estimate: buffers go in one
+# at a time while the latest capture stays under it, and the last one comes out again if it went
+# over.
+proc port_register_clocks {} {
+  # Data inputs only: the clocks, the resets (timed by set_max_delay alone) and the scan ports,
+  # which sign-off holds by case analysis, are left out.
+  set sources {}
+  foreach clock [all_clocks] { lappend sources {*}[get_full_name [get_property $clock sources]] }
+  set inputs [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $sources || [string match *rst_n $name] || [string match scan_* $name]} continue
+    set port
+  }]
+  set outputs [lmap port [all_outputs] { if {[string match scan_* [get_full_name $port]]} continue; set port }]
+  set registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    foreach cell [get_cells -quiet -of_objects $pin] { dict set registers [get_full_name $cell] 1 }
   }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    foreach cell [get_cells -quiet -of_objects $pin] { dict set registers [get_full_name $cell] 1 }
+  }
+  set clocks {}
+  foreach name [dict keys $registers] {
+    set cell [get_cells $name]
+    if {[get_property $cell is_macro]} continue
+    lappend clocks {*}[get_full_name [get_pins -of_objects $cell -filter "is_clock"]]
+  }
+  return $clocks
+}
+proc slow_clock_offsets {port_clocks pins} {
+  estimate_parasitics -placement
+  set sinks {}
+  dict for {pin time} [dict get [::clock_arrival::sinks core_clk] slow] { dict set sinks [get_full_name $pin] $time }
+  set times [lmap pin $port_clocks { if {![dict exists $sinks $pin]} continue; dict get $sinks $pin }]
+  if {![llength $times]} { error "no port register has a clock arrival at the slow corner" }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set latest -1e9
+  foreach pin $pins {
+    if {![dict exists $sinks $pin]} { error "no clock arrival at $pin at the slow corner" }
+    set latest [expr {max($latest, [dict get $sinks $pin] - $mean)}]
+  }
+  return [list [llength $times] $latest]
+}
+proc remove_ready_buffer {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set feed [[$buffer findITerm A] getNet]
+  set delayed [[$buffer findITerm Y] getNet]
+  foreach iterm [$delayed getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delayed
+}
+set ready_limit ""
+if {[info exists ::env(MARGIN_FLOW)] && $::env(MARGIN_FLOW) eq "on" && [info exists ::env(TOP_READY_CLOCK_LIMIT)]} {
+  set ready_limit $::env(TOP_READY_CLOCK_LIMIT)
+  set port_clocks [port_register_clocks]
+}
+set ready_index 0
+dict for {net clocks} $ready_captures {
+  set names [lmap clock [concat {*}$clocks] { get_full_name $clock }]
+  set loads $clocks
+  if {$ready_limit eq ""} {
+    puts "result_ready capture registers on $net: [llength $clocks], $ready_buffers clock buffers ahead"
+    for {set count 0} {$count < $ready_buffers} {incr count} {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -buffer_name ready_clock_delay \
+        -net_name ready_clock_delayed
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+      set loads [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    }
+    continue
+  }
+  lassign [slow_clock_offsets $port_clocks $names] count latest
+  set start $latest
+  set added 0
+  while {$latest < $ready_limit} {
+    set buffer ready_clock_delay_$ready_index
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -buffer_name $buffer \
+      -net_name ready_clock_delayed_$ready_index
+    incr ready_index
+    set inserted [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]
+    lassign [slow_clock_offsets $port_clocks $names] count next
+    if {$next > $ready_limit} {
+      remove_ready_buffer $inserted
+      break
+    }
+    set latest $next
+    set loads [get_pins $inserted/A]
+    incr added
+  }
+  lassign [slow_clock_offsets $port_clocks $names] count latest
+  puts [format "result_ready capture registers on %s: %d, %d clock buffers ahead; latest %+.1f ps after the mean of %d port registers at the slow corner (%+.1f before, limit %+.1f)" \
+    $net [llength $clocks] $added $latest $count $start $ready_limit]
 }
 
 # TIMING REPAIR

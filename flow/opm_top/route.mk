@@ -20,13 +20,14 @@ export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 5.9 u_monitor_1 7.5 u_monitor_2 
 # mean at every corner (run record margin-1, trial r-10), and these delays centre each copy's
 # window as the flat reading of trial r-13 measured them at FF, the corner that binds. A negative
 # delay takes the tree buffer off the pin (post_cts.tcl). The registers that capture result_ready
-# get three tree buffers ahead of them (post_cts.tcl): stepping B's setup on that path read -26.6
-# ps at sign-off with one (r-13), +5.0 with two (r-14) and +30.2 with three (r-19); the same
-# registers drive the result outputs, which the later clock costs as much.
+# get tree buffers ahead of them (post_cts.tcl) while they stay within this many ps after the port
+# registers' mean at the slow corner, by the step's estimate: sign-off's clock check allows 44.4.
+# With a fixed three (r-19, r-20) stepping B's setup read +28.5 ps, but the release run at bc0f31c
+# found those registers 80.6 ps after the mean and failed that check.
 ifeq ($(MARGIN_FLOW),on)
 export TOP_PARTITION_CLOCK_DELAYS = u_monitor_0 6.1 u_monitor_1 4.3 u_monitor_2 3.6 u_monitor_3 16.5 \
   u_monitor_4 10.3 u_monitor_5 -4.9 u_monitor_6 5.0 u_monitor_7 -11.9
-export TOP_READY_CLOCK_BUFFERS = 3
+export TOP_READY_CLOCK_LIMIT = 30
 endif
 export TOP_SDC = $(TOP_ROOT)/constraints/opm_top.sdc
 
