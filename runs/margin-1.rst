@@ -6,14 +6,20 @@ the partition's hold (+5.4 ps against +9.9 ps), stepping A's setup (+42.5
 ps against +49.9 ps) and stepping B's setup (+8.1 ps against +25.5 ps). Its
 SLVT share also rose (partition 3.7% against 3.2%, whole block 3.5% against
 3.0%). This record follows the trials that went after them, and the one release
-run made with them (r-1), which failed the partition's clock check. Until
-88830a9 none of them was in the release flow: the steps were kept behind
-the make switch ``MARGIN_FLOW=on`` (off by default), because on the layouts
-that they gave the partition's clock check, stepping B's setup and
-disturbed count, and the clock skew across the levels were not all held at
-once. On trial r-14 (what ``MARGIN_FLOW=on`` builds from 822271a) all were
-held but stepping B's setup (+5.0 ps against +25.5 ps); on trial r-19c
-(what it builds from 88830a9, where it became the default) all are held.
+runs made with them (r-1 and r-20), which failed sign-off's clock check,
+at the partition (r-1) and at the tops (r-20). None of them is in the
+release flow: the steps are kept behind the make switch ``MARGIN_FLOW=on``
+(off by default; on by default only from 6a35d0d to ed4bcff and from
+88830a9 to 5cd08a6, for those two runs), because on the layouts that they
+give the partition's and the tops' clock checks, stepping B's setup and
+disturbed count, and the clock skew across the levels are not all held at
+once. On trial r-14 (what ``MARGIN_FLOW=on`` builds from 822271a) all the
+checks that the trials ran were held but stepping B's setup (+5.0 ps
+against +25.5 ps); on trial r-19c all of them were, with the result_ready
+capture registers clocked late by three tree buffers, which the release run
+r-20 then found 80.6 ps after the port registers' mean, over the clock
+check's 44.4 ps. Held within that bound (r-21), they leave stepping B's
+setup 26.5 ps short.
 
 Every trial was built from working trees between 9752489 and ce3053e, as
 stated in its row (r-5 to r-17: working trees from af46b09; r-18 and r-19
@@ -814,12 +820,83 @@ repair round on extracted wires with a setup margin of 30 ps
 round. Neither the repair's option to move no cells nor that to place no
 cells again changed r-19's ECO (763 cells both).
 
-r-19c meets release 1.0's figures at the tops: A +77.1 / +6.4 (+49.9 /
-+4.5), B +28.5 / +7.4 (+25.5 / +2.5), B disturbed 2.70% (at most 3%), clock
-skew across levels passing with +7.3 ps least margin. Its flow became the
-default at 88830a9 (stepping B's base digest and frozen except list written
-from it); B1's ECO ran on r-19b's B (49 spares taken into use, layers M5 to
-M9 unchanged, splice and layer comparison passing).
+r-19c meets release 1.0's figures at the tops in the checks that it ran:
+A +77.1 / +6.4 (+49.9 / +4.5), B +28.5 / +7.4 (+25.5 / +2.5), B disturbed
+2.70% (at most 3%), clock skew across levels passing with +7.3 ps least
+margin. Sign-off's clock check was not run on it. Its flow became the
+default at 88830a9 (stepping B's base digest and frozen except list
+written from it, at 130807f; rebuilt from the tree at 87b29a4, A's final
+layout came out the same); B1's ECO ran on r-19b's B (49 spares taken into
+use, layers M5 to M9 unchanged, splice and layer comparison passing). The
+release run r-20 on it failed the tops' clock check (below).
+
+Release run r-20 and the clock bound (r-21)
+-------------------------------------------
+
+r-20 is ``make signoff THREADS=8`` from a clean clone of bc0f31c, where the
+margin flow with r-19c's settings was the default, started with an empty
+``build/``. Every level was built to GDS in about 14 minutes; stepping B
+matched the base digest committed at 130807f, and B1's ECO took 49 spares
+into use, with M5 to M9 and V5 to V9 unchanged (``runs/top-b1-1-eco.rst``).
+
+- ``opm_monitor``: SIGNOFF PASS, 27 checks passed (lock, frozen, antenna,
+  rebuilt, levels, faults and record not applicable): setup +22.0 ps at SS,
+  hold +11.4 ps at FF, port skew 12.0 ps, clock transition 31.8 ps, IR
+  drop 0.37%.
+- The three tops ran side by side. The clock check failed on two of them
+  before the third ended, each with the result_ready capture registers
+  (``u_result_stream.skid_valid`` the latest) 80.6 and 80.4 ps after the
+  port registers' mean at SS, 59.9 ps at TT and 48.1 ps at FF, against
+  44.4 ps (68 of 719 port registers over at SS). The three share one
+  clock tree. Setup and hold passed at A and B; B1 missed setup by 17.9 ps
+  at SS, from the running minimum's compare chain through B1's tap of
+  ``load_minimum`` into the spare flop ``spare_08_flop_1`` (running index
+  bit 2), which its leaf clocks 73 ps before the launching register.
+- About 21 minutes into the tops' runs the kernel's out-of-memory killer
+  ended the sign-off of A and of B1 (three sign-off processes of about
+  10 GB each, with their simulations, on the 47 GB machine; nothing else
+  ran beside them then). B's run went on by itself.
+
+The three capture buffers had been chosen on r-14's layout, where the tree
+clocked those registers 37 ps before the mean with two; on r-20's layout
+the tree put them near the mean, and three took them 80 ps after it. None
+of the trials had run the tops' clock check. From a94c9d4 the flow step
+measures instead: buffers go in one at a time while the latest capture
+register stays within ``TOP_READY_CLOCK_LIMIT`` (30 ps) of the port
+registers' mean at SS, by the step's estimate (``flow/opm_top/post_cts.tcl``;
+its count of port registers, 716, is sign-off's 719 within the reset and
+scan ports that it leaves out, and on r-20's final layout it read the
+latest capture register 75.6 ps after the mean, against sign-off's 80.6).
+
+r-21 is that step on r-19's settings: a worktree at 87b29a4 with
+a94c9d4's ``post_cts.tcl`` and ``route.mk`` (8 threads), timed by ``signoff run --only
+clocks,slack,electrical``. Each capture leaf got one buffer but one (0),
+and the capture registers came 4.9 to 20.4 ps after the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock check
+     - Setup / hold
+     - Disturbed
+   * - A
+     - passes (16 of 16)
+     - +67.1 / +4.6
+     -
+   * - B
+     - passes (16 of 16)
+     - -26.5 (``result_ready``, 65 endpoints) / +4.3
+     - 520 (2.36%)
+
+B's ECO read ``result_ready`` -60.8 ps before routing and -28.5 ps after
+it, with the input's budget counted from a clock 57.7 ps later than the
+capture registers' (the mean over all the top's registers, which sign-off
+takes for port budgets, against the port registers' mean that bounds the
+capture clock). With the clock in its bound, the path from the west pin
+(six repeaters, two OR2, a BUFx12f and the OA331 of each data bit, 362 ps)
+is some 55 ps too slow for release 1.0's +25.5 ps, and the ECO, which may
+not change logic, does not shorten it.
 
 What r-5 to r-17 show
 ---------------------
@@ -858,8 +935,10 @@ What r-5 to r-17 show
   cells instead of 312, and with the slice at 0.34 as well (r-17) the
   disturbed count stayed under 3%, but setup at sign-off did not come up
   (+2.9 ps). On r-14 stepping B's setup (+5.0 ps against +25.5 ps) was
-  the one figure of the release aim not met; r-18 and r-19 (above) close
-  it.
+  the one figure of the release aim not met. r-18 and r-19 (above) met it
+  only with the capture registers clocked past the bound of sign-off's
+  clock check, which the release run r-20 found; within that bound (r-21)
+  B misses setup by 26.5 ps.
 
 Not run here
 ------------
@@ -869,5 +948,7 @@ layouts of p-1 to p-7 and r-2 to r-17; B1's ECO and sign-off on any trial
 after b-1 (B1's ECO alone ran on r-19b); the clock skew check on any trial B before b-1, on r-3 and on
 the B of r-5 to r-17 (it was run on their A); flat timing on r-3 to r-17;
 the floorplan and spare checks on r-5 to r-17; any sign-off check on r-16.
-On r-18 and r-19: the full sign-off, scan, equivalence, flat timing, the
-floorplan and spare checks, and the clock skew check on B; B1's sign-off.
+On r-18 and r-19: sign-off's clock check, scan, equivalence, flat timing,
+the floorplan and spare checks, and the clock skew check on B (r-20 is the
+full sign-off of r-19c's flow, cut short at the tops). On r-21: everything
+but sign-off's clock, slack and electrical checks; B1's ECO.

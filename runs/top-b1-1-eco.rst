@@ -230,6 +230,90 @@ read setup +9.6 ps at SS and hold +7.7 ps at FF; clock skew across the
 levels and flat timing pass (least skew margin +0.5 ps at FF, flat setup
 +7.1 ps at SS, flat hold +6.6 ps at FF).
 
+Stepping B of the margin flow: the release build at bc0f31c
+-----------------------------------------------------------
+
+From 88830a9 to 5cd08a6 the default flow was the margin flow, which
+builds stepping B as trial r-19c did (run record margin-1), and the B1 ECO
+ran on that B in the release run r-20 at bc0f31c,
+after ``check-top-b-base`` matched it with the digest committed at
+130807f. ``top_access`` is again a net of B on M1 to M4 and is tapped;
+``not_top_read`` is made by the patch. The patch takes 49 spares in 11
+clusters (00, 01, 02, 04, 05, 06, 08, 09, 10, 12 and 16) and changes 84
+nets (``build/opm_top_b1/eco/spares_used.csv`` and ``changed_nets.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Patch
+     - Twice the patch
+     - In the 14 near clusters
+     - In the 19 clusters within 30 um
+   * - SDFHx1
+     - 6
+     - 12
+     - 28
+     - 38
+   * - AOI22x1
+     - 6
+     - 12
+     - 14
+     - 19
+   * - NAND2x1
+     - 9
+     - 18
+     - 28
+     - 38
+   * - NOR2x1
+     - 7
+     - 14
+     - 28
+     - 38
+   * - INVx2
+     - 7
+     - 14
+     - 56
+     - 76
+   * - BUFx2
+     - 14
+     - 28
+     - 28
+     - 38
+
+The 14 clusters among the control registers hold this patch twice over in
+every kind, the buffers exactly so. The farthest spare sits 49.4 um from
+its anchor (the tap of ``not_access_write``); the scratch route of the 84
+nets took 7.6 s with 0 router DRC violations. ``compare_layers.py``
+against B in that build:
+
+::
+
+  M1: 178 added, 133 removed; 83 nets changed
+  V1: 178 added, 133 removed; 83 nets changed
+  M2: 971 added, 555 removed; 84 nets changed
+  V2: 396 added, 146 removed; 78 nets changed
+  M3: 1373 added, 360 removed; 78 nets changed
+  V3: 477 added, 63 removed; 69 nets changed
+  M4: 732 added, 109 removed; 69 nets changed
+  V4: unchanged, 56088 shapes
+  masks changed: M1 V1 M2 V2 M3 V3 M4
+  frozen layers unchanged: M5 M6 M7 M8 M9 V5 V6 V7 V8 V9
+
+Sign-off's slack check on that B1 (release run r-20, run record margin-1)
+failed at SS: -17.9 ps on two endpoints, the spare flops of running index
+bits 2 and 1 (``spare_08_flop_1``, ``spare_10_flop_1``). The path runs
+from ``dump_data_merged[51]`` through the running minimum's compare chain
+(seven OA332) and the NOR2x2 that drives ``load_minimum`` (16 loads), then
+through the tap buffer ``spare_08_buf_0`` (79 ps, 7.2 fF, 107 ps slew at
+its input) and the AOI22 into D; the capture flop's leaf clocks it 73 ps
+before the launching register's. The slack check's other 35 items,
+hold included, passed. The kernel's out-of-memory killer ended this
+sign-off run about 21 minutes in, before all of its checks had ended. B1's
+spare choice goes by distance alone and does not read the spare flops'
+clock arrival; on release 1.1's B (section Rebuilt B: the release build)
+B1 passed with +9.6 ps.
+
 Not run here
 ------------
 
