@@ -486,13 +486,35 @@ timing view are estimates.
    * - margin-1-r19
      - opm_top, steppings A and B: three tree buffers ahead of the result_ready capture registers, A's own budget on the result outputs (r-18, r-19); B's ECO with A's barred cells but the scan flops, and a setup round on extracted wires (r-19b, r-19c)
      - working trees at da18038 with the changes of 1603f50 and 88830a9 (MARGIN_FLOW=on)
-     - final; sign-off slack and electrical; own skew check on A
+     - final; sign-off slack and electrical (no clock check); own skew check on A
      - r-19c: A +77.1, B +28.5 (result_ready)
      - 0
      - r-19c: A +6.4, B +7.4 at FF; skew across levels least +7.3 at FF (A)
      - not read
      - not read
      - r-19c: B 601 disturbed (2.70%)
+     - margin-1.rst
+   * - margin-1-r20
+     - all levels: ``make signoff THREADS=8`` from a clean clone, margin flow as r-19c
+     - bc0f31c
+     - sign-off, full (the tops' runs side by side; A's and B1's ended by the out-of-memory killer about 21 minutes in)
+     - partition +22.0; A and B pass; B1 -17.9 (spare flop of the running index)
+     - B1 misses
+     - partition +11.4 at FF; A, B and B1 pass
+     - 0 (routed)
+     - not read at the tops
+     - partition SIGNOFF PASS (27 checks); tops' clock check fails: result_ready capture registers 80.6 ps after the port mean at SS (limit 44.4)
+     - margin-1.rst
+   * - margin-1-r21
+     - opm_top, steppings A and B: the result_ready capture clocks held within 30 ps of the port mean
+     - worktree at 87b29a4 with a94c9d4's flow (MARGIN_FLOW=on)
+     - final; sign-off clocks, slack and electrical
+     - A +67.1, B -26.5 (result_ready)
+     - B misses
+     - A +4.6, B +4.3 at FF
+     - not read
+     - not read
+     - clock check passes at A and B; B 520 disturbed (2.36%)
      - margin-1.rst
 
 Outlines at RTL freeze
