@@ -55,11 +55,12 @@ Commits after 27a813c change records, pictures, the README, the picture
 target, the excerpt script, those two bad cases and B's clock skew
 check in `own-checks-b` only, and add the margin steps on trial behind
 `MARGIN_FLOW=on`, which is off by default and leaves the release flow as
-it was (Open items). Between 6a35d0d and ed4bcff the margin flow was the
-default, for one release run that failed (run r-1 in
-`runs/margin-1.rst`); at d34040b and at ec28662 (after the margin flow's
-SRAM clock feed and top changes) release 1.1's flow rebuilt stepping B
-equal to its committed base digest.
+it was (Open items). Between 6a35d0d and ed4bcff, and again between
+88830a9 and 5cd08a6, the margin flow was the default, each time for one
+release run that failed (runs r-1 and r-20 in `runs/margin-1.rst`); at
+d34040b, at ec28662 and at 5cd08a6 (the last from an empty `build/`, 8
+threads) release 1.1's flow rebuilt stepping B equal to its committed base
+digest.
 
 The clock fix of this release: every partition's clock pin now has a tree
 buffer and a front chain sized to centre the copy's window between the
@@ -184,20 +185,34 @@ of this run at all four levels.
   at d34040b). Later trials found the cause of the partition's port
   register spread: its eight SRAM clock buffers all hung on the tree's first
   net by wires of 78 to 128 um, which made the registers below them late.
-  Fed through buffers of their own (from 33c25dd, margin flow only), the
-  tree holds every port register within 12 ps of its mean at SS and 8 ps at
-  FF with no register moved, and with the input hold chains trimmed the
-  partition meets release 1.0's figures and its clock check (trial r-10c:
-  +22.0 ps setup, +11.4 ps hold, 1.3% SLVT). On it, with the top's per-copy
-  delays recentred and two tree buffers ahead of the result_ready capture
-  registers (trial r-14, what `MARGIN_FLOW=on` builds from 822271a),
-  stepping A gave +89.4 ps setup and +5.7 ps hold, the clock skew check
-  across the levels passed with +7.9 ps least margin at FF, and stepping
-  B's ECO disturbed 2.92% of the cells; stepping B's setup (+5.0 ps against
-  +25.5 ps, on `result_ready`) is the one figure still short. Trials are
-  timed by sign-off's slack, electrical and clock checks only; B1 and a full
-  sign-off were not run on them. This item is not closed; the record is
-  `runs/margin-1.rst`.
+  Fed through buffers of their own (margin flow only), the tree holds every
+  port register within 12 ps of its mean, and with the input hold chains
+  trimmed the partition meets release 1.0's figures and its clock check.
+  The release run r-20 (`make signoff THREADS=8` from a clean clone of
+  bc0f31c, margin flow on by default there) signed the partition off:
+  SIGNOFF PASS, setup +22.0 ps, hold +11.4 ps, port skew 12.0 ps, IR
+  0.37%. At the tops it failed: three tree buffers ahead of the
+  result_ready capture registers, which had given stepping B +28.5 ps
+  setup in trial r-19c (A +77.1 ps and +6.4 ps, clock skew across the
+  levels +7.3 ps least margin, B 2.70% disturbed), clocked them 80.6 ps
+  after the port registers' mean at SS, and sign-off's clock check allows
+  44.4 ps; no trial had run that check at the tops. B1 on that B missed
+  setup by 17.9 ps into a spare flop that its leaf clocks 73 ps early
+  (`runs/top-b1-1-eco.rst`). Held within the bound (trial r-21, a94c9d4),
+  the tops pass the clock check and A gives +67.1 ps and +4.6 ps, but
+  stepping B misses setup by 26.5 ps on `result_ready`: from B's west pin
+  the path through the result stream's load enable is some 55 ps too slow
+  for +25.5 ps, and B's ECO, which keeps the logic, does not shorten it.
+  So the margin flow stays off by default. What would close the item: a
+  faster result_ready path in A's netlist (A's flow building it for the
+  pin that B moves it to), and B1's spare flops chosen by their clock.
+  This item is not closed; the record is `runs/margin-1.rst`.
+- `make signoff` runs the three tops' sign-off side by side. In r-20 the
+  kernel's out-of-memory killer ended two of them (A's and B1's) about 21
+  minutes in: each sign-off process held about 10 GB beside its
+  simulations, on this 47 GB machine, with nothing else running. The
+  release run at 27a813c passed the same way. Two at a time would be
+  safer, at the cost of about one top's run (2 to 3 hours with the DRC).
 - Stepping B's ECO is sensitive to A's layout: of the top layouts built
   while the clock delays were set, one gave a B with 9.0% of its cells
   disturbed and -5.4 ps of setup, another 3.43%; the kept one gives
@@ -226,7 +241,9 @@ of this run at all four levels.
   input port buffers and rebuffered nets, read from r-1's stage databases
   (none before that stage). Sign-off passes with them; not changed in the
   release flow, since any change to the top's flow rebuilds A and B. The
-  margin flow gives that stage the dont-use list (from 33c25dd).
+  margin flow gives that stage and stepping B's ECO the dont-use list (from
+  33c25dd and 1603f50): in r-20's build no level held an `xp` cell but
+  fill.
 - The locked `cells` limits (48,000 partition, 24,000 top) are twice the
   specification's size estimates; the measured counts are given against both.
 
