@@ -142,6 +142,43 @@ puts "eco: $moved result pins moved, [llength $buffers] port buffers removed"
 if {[llength $buffers]} {
   remove_buffers {*}$buffers
 }
+
+# RESULT_READY'S GATES TO ITS REGISTERS
+# Stepping A's repair placed some gates of the result_ready load enable between the registers that
+# capture it and A's pins, up to 92 um east of the nearest such register. From B's pin at the west
+# end the path then runs east past the registers to those gates and back. ECO_GATHER_READY (um),
+# where given: each gate between result_ready and those registers that stands farther than this
+# from the nearest of them goes to their centre, and legalization finds it a place there.
+proc db_inst {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || $inst eq ""} { error "eco: no database instance for [get_full_name $cell]" }
+  return $inst
+}
+if {[info exists ::env(ECO_GATHER_READY)] && $::env(ECO_GATHER_READY) ne ""} {
+  set reach [ord::microns_to_dbu $::env(ECO_GATHER_READY)]
+  set captures {}
+  foreach pin [get_fanout -from $result_input -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    dict set captures [get_full_name $cell] [db_inst $cell]
+  }
+  set points [lmap inst [dict values $captures] { $inst getLocation }]
+  set cx [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
+  set cy [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+  set gathered {}
+  foreach cell [get_fanout -from $result_input -flat -only_cells] {
+    set name [get_full_name $cell]
+    if {$name eq "" || [dict exists $captures $name]} continue
+    set inst [db_inst $cell]
+    lassign [$inst getLocation] x y
+    set nearest [tcl::mathfunc::min {*}[lmap point $points {
+      expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+    }]]
+    if {$nearest <= $reach} continue
+    $inst setLocation $cx $cy
+    lappend gathered [format "%s %.1f um" $name [expr {$nearest / double([$block getDbUnitsPerMicron])}]]
+  }
+  puts "eco: [llength $gathered] gates of result_ready's logic moved to its registers' centre: [join $gathered {, }]"
+}
 global_route -end_incremental
 
 # SETUP REPAIR ON GLOBAL ROUTES
