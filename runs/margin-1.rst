@@ -18,8 +18,11 @@ checks that the trials ran were held but stepping B's setup (+5.0 ps
 against +25.5 ps); on trial r-19c all of them were, with the result_ready
 capture registers clocked late by three tree buffers, which the release run
 r-20 then found 80.6 ps after the port registers' mean, over the clock
-check's 44.4 ps. Held within that bound (r-21), they leave stepping B's
-setup 26.5 ps short.
+check's 44.4 ps. Held within that bound (r-21), they left stepping B's
+setup 26.5 ps short; with B's ECO moving result_ready's gates to those
+registers (r-22, 50b0a1e) every figure holds again in sign-off's clock,
+slack and electrical checks, and a full sign-off of that flow is still to
+be run.
 
 Every trial was built from working trees between 9752489 and ce3053e, as
 stated in its row (r-5 to r-17: working trees from af46b09; r-18 and r-19
@@ -898,6 +901,51 @@ capture clock). With the clock in its bound, the path from the west pin
 is some 55 ps too slow for release 1.0's +25.5 ps, and the ECO, which may
 not change logic, does not shorten it.
 
+Gathering result_ready's gates in B's ECO (r-22)
+------------------------------------------------
+
+Read on r-21's A, the result_ready path of A runs from A's pin (x = 566
+um) through four repeaters to an OR2x6 that A's repair made
+(``remap8680``, x = 368 um), an inverter at 322 um and the load enable's
+OR2x6 and BUFx12f beside the registers (251 to 276 um). Moved to the west
+end (x = 1.6 um), B's pin reached those gates east past the registers and
+came back: 96 um beyond the nearest capture register for ``remap8680``.
+From 7a17c01 B's ECO (``ECO_GATHER_READY``, 30 um under ``MARGIN_FLOW=on``)
+moves each gate between result_ready and its capture registers that
+stands farther than that from the nearest of them to their centre before
+repair: on r-21's A, eight cells (the two remapped OR2, the inverter and
+A's four repeaters of that input, and one more remapped gate).
+
+r-22 is r-21's A with that ECO, built by make in r-21's worktree with
+50b0a1e's ECO files, and timed by ``signoff run --only
+clocks,slack,electrical``; B1's ECO then ran on that B (the worktree's
+digest rewritten from it, not committed) and was timed by ``--only
+slack,electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock check
+     - Setup / hold
+     - Disturbed
+   * - B
+     - passes (16 of 16)
+     - +38.8 (``result_ready``) / +4.4
+     - 575 (2.61%): 112 added, 183 removed, 237 resized, 145 moved
+   * - B1
+     - not run
+     - +11.4 / +4.4
+     - 49 spares taken into use, 84 nets changed
+
+The ECO's own reading after routing was +32.8 ps on result_ready (r-21:
+-28.5 ps). With r-21's A (+67.1 / +4.6, clock check passing, clock skew
+across the levels passing with +8.0 ps least margin at FF and every copy
+centred within 6 ps) and r-10c's partition, the margin flow at 50b0a1e
+meets release 1.0's figures in every check that these trials ran. It was
+not made the default: a full sign-off of it (about 3 h 40 min) did not fit
+in what was left of the time.
+
 What r-5 to r-17 show
 ---------------------
 
@@ -938,7 +986,8 @@ What r-5 to r-17 show
   the one figure of the release aim not met. r-18 and r-19 (above) met it
   only with the capture registers clocked past the bound of sign-off's
   clock check, which the release run r-20 found; within that bound (r-21)
-  B misses setup by 26.5 ps.
+  B missed setup by 26.5 ps, until its ECO moved result_ready's gates to
+  the capture registers (r-22: +38.8 ps, 2.61% disturbed).
 
 Not run here
 ------------
@@ -950,5 +999,8 @@ the B of r-5 to r-17 (it was run on their A); flat timing on r-3 to r-17;
 the floorplan and spare checks on r-5 to r-17; any sign-off check on r-16.
 On r-18 and r-19: sign-off's clock check, scan, equivalence, flat timing,
 the floorplan and spare checks, and the clock skew check on B (r-20 is the
-full sign-off of r-19c's flow, cut short at the tops). On r-21: everything
-but sign-off's clock, slack and electrical checks; B1's ECO.
+full sign-off of r-19c's flow, cut short at the tops). On r-21 and r-22:
+everything but sign-off's clock, slack and electrical checks and the own
+clock skew check on A (and on r-22's B1 slack and electrical only); no
+full sign-off, scan, equivalence, flat timing, DRC, LVS, IR or own checks
+on B and B1.

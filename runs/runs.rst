@@ -516,6 +516,17 @@ timing view are estimates.
      - not read
      - clock check passes at A and B; B 520 disturbed (2.36%)
      - margin-1.rst
+   * - margin-1-r22
+     - opm_top_b and opm_top_b1 on r-21's A: B's ECO moves result_ready's gates to the capture registers
+     - worktree at 87b29a4 with 50b0a1e's flow and ECO (MARGIN_FLOW=on)
+     - final; sign-off clocks, slack and electrical (B), slack and electrical (B1)
+     - B +38.8 (result_ready), B1 +11.4
+     - 0
+     - B +4.4, B1 +4.4 at FF
+     - not read
+     - not read
+     - clock check passes at B; B 575 disturbed (2.61%); B1 49 spares in use
+     - margin-1.rst
 
 Outlines at RTL freeze
 ----------------------
