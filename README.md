@@ -199,13 +199,19 @@ of this run at all four levels.
   44.4 ps; no trial had run that check at the tops. B1 on that B missed
   setup by 17.9 ps into a spare flop that its leaf clocks 73 ps early
   (`runs/top-b1-1-eco.rst`). Held within the bound (trial r-21, a94c9d4),
-  the tops pass the clock check and A gives +67.1 ps and +4.6 ps, but
-  stepping B misses setup by 26.5 ps on `result_ready`: from B's west pin
-  the path through the result stream's load enable is some 55 ps too slow
-  for +25.5 ps, and B's ECO, which keeps the logic, does not shorten it.
-  So the margin flow stays off by default. What would close the item: a
-  faster result_ready path in A's netlist (A's flow building it for the
-  pin that B moves it to), and B1's spare flops chosen by their clock.
+  the tops pass the clock check and A gives +67.1 ps and +4.6 ps (clock
+  skew across the levels +8.0 ps least margin), but stepping B missed
+  setup by 26.5 ps on `result_ready`: A's repair had put gates of the
+  result stream's load enable up to 96 um east of the capture registers,
+  towards A's pins, and from B's west pin the path ran past the registers
+  to them and back. B's ECO now moves those gates to the registers
+  (7a17c01, margin flow only): on r-21's A it gave B +38.8 ps setup, +4.4
+  ps hold, the clock check passing and 2.61% disturbed, and B1 on it +11.4
+  ps (trial r-22). The margin flow at 50b0a1e thus meets release 1.0's
+  figures in sign-off's clock, slack and electrical checks at every level,
+  but it has had no full sign-off, so it stays off by default. What closes
+  the item: switch it on, write B's base digest and except list from its
+  B, and run `make signoff` from a clean checkout early in a session.
   This item is not closed; the record is `runs/margin-1.rst`.
 - `make signoff` runs the three tops' sign-off side by side. In r-20 the
   kernel's out-of-memory killer ended two of them (A's and B1's) about 21
