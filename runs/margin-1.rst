@@ -939,7 +939,12 @@ slack,electrical``.
      - 49 spares taken into use, 84 nets changed
 
 The ECO's own reading after routing was +32.8 ps on result_ready (r-21:
--28.5 ps). With r-21's A (+67.1 / +4.6, clock check passing, clock skew
+-28.5 ps). The own flat timing check (both levels flat, the trial
+partition's sign-off folder of r-10c) passed on r-21's A with +32.1 ps
+setup at SS and +5.3 ps hold at FF (release 1.1: +33.2 and +1.7), and on
+r-22's B with +0.6 ps setup, on the output ``result_data[17]``, and +5.3
+ps hold (release 1.1: +7.6 and +6.8); the own clock skew check passed on
+r-22's B with +8.0 ps least margin at FF. With r-21's A (+67.1 / +4.6, clock check passing, clock skew
 across the levels passing with +8.0 ps least margin at FF and every copy
 centred within 6 ps) and r-10c's partition, the margin flow at 50b0a1e
 meets release 1.0's figures in every check that these trials ran. It was
@@ -1000,7 +1005,7 @@ the floorplan and spare checks on r-5 to r-17; any sign-off check on r-16.
 On r-18 and r-19: sign-off's clock check, scan, equivalence, flat timing,
 the floorplan and spare checks, and the clock skew check on B (r-20 is the
 full sign-off of r-19c's flow, cut short at the tops). On r-21 and r-22:
-everything but sign-off's clock, slack and electrical checks and the own
-clock skew check on A (and on r-22's B1 slack and electrical only); no
-full sign-off, scan, equivalence, flat timing, DRC, LVS, IR or own checks
-on B and B1.
+everything but sign-off's clock, slack and electrical checks, the own
+clock skew check (A, and r-22's B) and flat timing (r-21's A, r-22's B);
+on r-22's B1 sign-off's slack and electrical checks only; no full
+sign-off, scan, equivalence, DRC, LVS or IR.

@@ -207,7 +207,9 @@ of this run at all four levels.
   to them and back. B's ECO now moves those gates to the registers
   (7a17c01, margin flow only): on r-21's A it gave B +38.8 ps setup, +4.4
   ps hold, the clock check passing and 2.61% disturbed, and B1 on it +11.4
-  ps (trial r-22). The margin flow at 50b0a1e thus meets release 1.0's
+  ps (trial r-22); the own flat timing check reads B's result outputs
+  thin there, +0.6 ps at SS (release 1.1: +7.6 ps). The margin flow at
+  50b0a1e thus meets release 1.0's
   figures in sign-off's clock, slack and electrical checks at every level,
   but it has had no full sign-off, so it stays off by default. What closes
   the item: switch it on, write B's base digest and except list from its
