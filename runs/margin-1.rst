@@ -850,15 +850,18 @@ into use, with M5 to M9 and V5 to V9 unchanged (``runs/top-b1-1-eco.rst``).
   before the third ended, each with the result_ready capture registers
   (``u_result_stream.skid_valid`` the latest) 80.6 and 80.4 ps after the
   port registers' mean at SS, 59.9 ps at TT and 48.1 ps at FF, against
-  44.4 ps (68 of 719 port registers over at SS). The three share one
-  clock tree. Setup and hold passed at A and B; B1 missed setup by 17.9 ps
+  44.4 ps (68 of 719 port registers over at SS); B's was one of them. The
+  three share one clock tree. Setup and hold passed at A and B; B1 missed setup by 17.9 ps
   at SS, from the running minimum's compare chain through B1's tap of
   ``load_minimum`` into the spare flop ``spare_08_flop_1`` (running index
   bit 2), which its leaf clocks 73 ps before the launching register.
 - About 21 minutes into the tops' runs the kernel's out-of-memory killer
   ended the sign-off of A and of B1 (three sign-off processes of about
   10 GB each, with their simulations, on the 47 GB machine; nothing else
-  ran beside them then). B's run went on by itself.
+  ran beside them then). B's run went on by itself and ended with 28
+  checks passed and the clock check failed (port skew 80.4 ps at SS): setup
+  +28.5 ps, hold +7.4 ps, IR drop 2.21%, DRC clean (2 h 16 min), LVS,
+  frozen, equivalence, mutants and gate-level simulation passing.
 
 The three capture buffers had been chosen on r-14's layout, where the tree
 clocked those registers 37 ps before the mean with two; on r-20's layout
