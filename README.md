@@ -196,7 +196,12 @@ of this run at all four levels.
   setup in trial r-19c (A +77.1 ps and +6.4 ps, clock skew across the
   levels +7.3 ps least margin, B 2.70% disturbed), clocked them 80.6 ps
   after the port registers' mean at SS, and sign-off's clock check allows
-  44.4 ps; no trial had run that check at the tops. B1 on that B missed
+  44.4 ps; no trial had run that check at the tops. Every own check on
+  the design passed at A and B there (SLVT 1.3% in the partition and 1.2%
+  over the block, flat A +32.1 ps setup and +7.7 ps hold, clock skew
+  across the levels +7.3 ps least margin); the clock skew check's bad case
+  named a fault that those wider windows no longer give, and no longer
+  does (4fc380e). B1 on that B missed
   setup by 17.9 ps into a spare flop that its leaf clocks 73 ps early
   (`runs/top-b1-1-eco.rst`). Held within the bound (trial r-21, a94c9d4),
   the tops pass the clock check and A gives +67.1 ps and +4.6 ps (clock
