@@ -320,7 +320,9 @@ steps run in lanes side by side. For release 1.0 a clean clone on this
 machine (15 cores, otherwise idle) took 1,279 s with 14 of 14 steps. The
 release-1.1 CI has 22 steps: `make ci` in a clean clone of 43fb7c8 on this
 machine passed 22 of 22 in 1,278 s (the top's sign-off lane is the
-longest), with one 4-thread check running beside it for 5 minutes.
+longest), with one 4-thread check running beside it for 5 minutes, and in
+a clean clone of 9b663b8 with an empty HOME 22 of 22 in 1,324 s, with no
+other run beside it.
 
 `build/` holds every result and is rebuilt from committed files. The hand-off
 notes are in `doc/integration.rst`.
