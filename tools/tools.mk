@@ -4,9 +4,9 @@ EQUIV := eqcheck
 SIM := poppy
 SIGNOFF := signoff
 THREADS := 4
-# The margin flow (see monitor.mk) is off unless MARGIN_FLOW=on is given: the default builds
-# release 1.1's flow as signed off at 27a813c.
-MARGIN_FLOW ?= off
+# The margin flow (see monitor.mk) is on by default; MARGIN_FLOW=off builds release 1.1's flow
+# as signed off at 27a813c (stepping B's digest and except list then come from that commit).
+MARGIN_FLOW ?= on
 export MARGIN_FLOW
 
 # The stock flow runs on the router's own binary; only its do- targets are used, so that
