@@ -102,11 +102,16 @@ FORCE:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECOs of steppings B and B1 included, then the
 # sign-off command on each level and our own checks. The partition signs off first, because the
-# tops' levels check reads its report; the three tops then run side by side. Every run goes on
-# after a failure, and the target fails at the end if any did. --record renews runs/signoff.csv.
-.PHONY: signoff signoff-monitor signoff-top signoff-top-b signoff-top-b1 own-checks own-checks-b
+# tops' levels check reads its report; the three tops then run side by side, B1's starting
+# SIGNOFF_STAGGER seconds after the others: three top runs started together needed more than the
+# 47 GB of the machine about 20 minutes in (run r-20, where the kernel ended two of them). Every
+# run goes on after a failure, and the target fails at the end if any did. --record renews
+# runs/signoff.csv.
+.PHONY: signoff signoff-monitor signoff-top signoff-top-b signoff-top-b1 signoff-top-b1-staggered
+.PHONY: own-checks own-checks-b
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
+SIGNOFF_STAGGER ?= 1800
 # The tops are built in a make of their own, which finds the partition's GDS to merge.
 signoff:
 	$(MAKE) monitor-final monitor-views
@@ -114,7 +119,7 @@ signoff:
 	status=0; \
 	$(MAKE) top-b1 top-b1-synth || status=1; \
 	$(MAKE) signoff-monitor || status=1; \
-	$(MAKE) -k -j 3 signoff-top signoff-top-b signoff-top-b1 SIGNOFF_JOBS=5 || status=1; \
+	$(MAKE) -k -j 3 signoff-top signoff-top-b signoff-top-b1-staggered SIGNOFF_JOBS=5 || status=1; \
 	$(MAKE) -k own-checks own-checks-b own-checks-b1 || status=1; \
 	exit $$status
 
@@ -130,6 +135,10 @@ signoff-top-b: top-b top-b-except
 	$(SIGNOFF) run signoff/opm_top_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff-top-b1: top-b1 top-b1-synth
+	$(SIGNOFF) run signoff/opm_top_b1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+signoff-top-b1-staggered: top-b1 top-b1-synth
+	sleep $(SIGNOFF_STAGGER)
 	$(SIGNOFF) run signoff/opm_top_b1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 own-checks: monitor-final top-final
