@@ -527,6 +527,17 @@ timing view are estimates.
      - not read
      - clock check passes at B; B 575 disturbed (2.61%); B1 49 spares in use
      - margin-1.rst
+   * - margin-1-r23
+     - all levels: ``make signoff THREADS=8`` from a clean clone, margin flow on by default (release run of release 1.1)
+     - 33dafd3
+     - sign-off, full (B1's top run started half an hour after A's and B's)
+     - partition +22.0, A +67.1, B +38.8 (result_ready), B1 +11.4
+     - 0
+     - partition +11.4, A +4.6, B +4.4, B1 +4.4 at FF
+     - 0 (routed)
+     - 0 at every level (sign-off's drc)
+     - SIGNOFF PASS at all four levels (27, 28, 29, 29 checks); B 575 disturbed (2.61%); B1 49 spares in use; own checks: all pass, every bad case fails as planted; flat B +0.6 / +5.3, clock skew across levels +8.0 at FF
+     - margin-1.rst
 
 Outlines at RTL freeze
 ----------------------
