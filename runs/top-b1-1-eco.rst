@@ -314,6 +314,43 @@ spare choice goes by distance alone and does not read the spare flops'
 clock arrival; on release 1.1's B (section Rebuilt B: the release build)
 B1 passed with +9.6 ps.
 
+Stepping B of the margin flow: release run r-23 at 33dafd3
+----------------------------------------------------------
+
+In the release run r-23 (run record margin-1) B1's ECO ran on the margin
+flow's B, after ``check-top-b-base`` matched it with the digest committed
+at 855e552. It took the same 49 spares as in r-20 (6 SDFHx1, 6 AOI22x1, 9
+NAND2x1, 7 NOR2x1, 7 INVx2, 14 BUFx2, in clusters 00, 01, 02, 04, 05, 06,
+08, 09, 10, 12 and 16; the farthest 49.4 um from its anchor) and changed
+84 nets; the ECO count reads 0 cells added, removed, resized or moved, and
+54 instances with changed connections, 49 of them spares.
+``compare_layers.py`` against B in that build:
+
+::
+
+  M1: 155 added, 110 removed; 83 nets changed
+  V1: 155 added, 110 removed; 83 nets changed
+  M2: 965 added, 502 removed; 84 nets changed
+  V2: 410 added, 143 removed; 77 nets changed
+  M3: 1425 added, 353 removed; 77 nets changed
+  V3: 495 added, 57 removed; 67 nets changed
+  M4: 765 added, 102 removed; 67 nets changed
+  V4: unchanged, 55653 shapes
+  masks changed: M1 V1 M2 V2 M3 V3 M4
+  frozen layers unchanged: M5 M6 M7 M8 M9 V5 V6 V7 V8 V9
+
+Sign-off (``runs/signoff-opm_top_b1.txt``): SIGNOFF PASS, 29 checks, the
+frozen check 16 of 16. Setup at SS +11.4 ps, from
+``u_apb_bridge.access_write`` through the patch's read decode into
+``u_top_regs.access_rdata[1]`` (B alone: +38.8 ps, on result_ready);
+hold at FF +4.4 ps, on a tap input, as at B. The own flat timing check
+reads B1 at +2.4 ps setup, from ``u_alarm_aggregate.minimum_snr[3]``
+into ``spare_08_flop_1`` (running index bit 2), the spare flop whose leaf
+clocks it early (r-20: -17.9 ps at sign-off), and +18.9 ps into
+``spare_10_flop_1``; hold +5.3 ps at FF. Clock skew across the levels,
+scan shift through 36 chains, reset from X, spares and floorplan pass on
+B1.
+
 Not run here
 ------------
 
