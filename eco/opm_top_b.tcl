@@ -36,6 +36,23 @@ set result_input [get_ports result_ready]
 set result_outputs [get_ports {result_valid result_data[*]}]
 set tap_inputs [get_ports {tap_valid[*] tap_data[*]}]
 
+# ECO_OUTPUT_MARGIN (ps), where given, tightens the result outputs' budget by that much for the
+# ECO's repairs; the SDC's own budget is set back before the SDC is written. The own flat timing
+# check counts an output's budget from a partition register that the tree clocks some 48 ps
+# before the reference that sign-off takes, so an output that sign-off passes with +49.0 ps read
+# +0.6 ps there (run record margin-1, release run r-23). On trial only (r-24): unset by default.
+set result_budget ""
+if {[info exists ::env(ECO_OUTPUT_MARGIN)] && $::env(ECO_OUTPUT_MARGIN) ne ""} {
+  set sdc_file [open $::env(ECO_SDC)]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  if {![regexp {set_output_delay \{\*\}\$core -max ([0-9.]+) \$result_outputs} $sdc_text -> result_budget]} {
+    error "eco: no result output budget found in $::env(ECO_SDC)"
+  }
+  set_output_delay {*}$::core -max [expr {$result_budget + $::env(ECO_OUTPUT_MARGIN)}] $result_outputs
+  puts "eco: result outputs repaired against [expr {$result_budget + $::env(ECO_OUTPUT_MARGIN)}] ps"
+}
+
 proc worst {corner side args} {
   set paths [find_timing_paths -corner $corner -path_delay $side -sort_by_slack {*}$args]
   if {![llength $paths]} { error "no path $args at $corner" }
@@ -286,6 +303,9 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $changed resized or moved, [llength $buffers] port buffers removed"
 
 # FILL AND WRITE
+if {$result_budget ne ""} {
+  set_output_delay {*}$::core -max $result_budget $result_outputs
+}
 filler_placement $::env(ECO_FILL_CELLS)
 check_placement -verbose
 global_connect
