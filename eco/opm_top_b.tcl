@@ -206,6 +206,14 @@ global_route -end_incremental
 if {[info exists ::env(ECO_RESULT_SLEW)] && $::env(ECO_RESULT_SLEW) ne ""} {
   set_max_transition $::env(ECO_RESULT_SLEW) $result_outputs
 }
+# ECO_DESIGN_SLEW (ps), where given, limits the transition over the whole design for the ECO's
+# repair. With the output budget tightened, an INVx4 of stepping A left on some 250 um of wire
+# to a result output's repeater broke sign-off's limit (347 ps against 320; in release run r-23
+# 315 ps); with 280 ps here it passed (run record margin-1, r-24 and r-25). On trial only: unset
+# by default.
+if {[info exists ::env(ECO_DESIGN_SLEW)] && $::env(ECO_DESIGN_SLEW) ne ""} {
+  set_max_transition $::env(ECO_DESIGN_SLEW) [current_design]
+}
 estimate_parasitics -global_routing
 report_stream moved
 global_route -start_incremental
