@@ -35,11 +35,14 @@ TOP_B_GATHER_READY := 30
 # On trial only: the margin (ps) by which the ECO tightens the result outputs' budget for its
 # repairs (ECO_OUTPUT_MARGIN). Empty by default, which leaves the ECO's command as signed off.
 TOP_B_OUTPUT_MARGIN ?=
+# On trial only: the transition limit (ps) over the whole design for the ECO's repair
+# (ECO_DESIGN_SLEW). Empty by default.
+TOP_B_DESIGN_SLEW ?=
 
 define TOP_B_ECO
 rm -rf $(TOP_B)
 mkdir -p $(TOP_B_RESULTS) $(TOP_B)/eco $(TOP_B)/final
-$(if $(filter on,$(MARGIN_FLOW)),ECO_RESULT_SLEW=$(TOP_B_RESULT_SLEW) ECO_RESTORE_MARGIN=$(TOP_B_RESTORE_MARGIN) ECO_DONT_USE='$(TOP_B_DONT_USE)' ECO_SETUP_AIM=$(TOP_B_SETUP_AIM) ECO_GATHER_READY=$(TOP_B_GATHER_READY) $(if $(TOP_B_OUTPUT_MARGIN),ECO_OUTPUT_MARGIN=$(TOP_B_OUTPUT_MARGIN) ))ECO_START=$(TOP)/final/opm_top.odb ECO_PINS=eco/pins_b.csv ECO_SDC=constraints/opm_top_b.sdc \
+$(if $(filter on,$(MARGIN_FLOW)),ECO_RESULT_SLEW=$(TOP_B_RESULT_SLEW) ECO_RESTORE_MARGIN=$(TOP_B_RESTORE_MARGIN) ECO_DONT_USE='$(TOP_B_DONT_USE)' ECO_SETUP_AIM=$(TOP_B_SETUP_AIM) ECO_GATHER_READY=$(TOP_B_GATHER_READY) $(if $(TOP_B_OUTPUT_MARGIN),ECO_OUTPUT_MARGIN=$(TOP_B_OUTPUT_MARGIN) )$(if $(TOP_B_DESIGN_SLEW),ECO_DESIGN_SLEW=$(TOP_B_DESIGN_SLEW) ))ECO_START=$(TOP)/final/opm_top.odb ECO_PINS=eco/pins_b.csv ECO_SDC=constraints/opm_top_b.sdc \
   ECO_SLOW_LIBS='$(call TOP_B_FLOW_LIST,SLOW_LIB_FILES)' ECO_FAST_LIBS='$(call TOP_B_FLOW_LIST,FAST_LIB_FILES)' \
   ECO_FILL_CELLS='$(call TOP_B_FLOW_LIST,FILL_CELLS)' ECO_RCX_RULES='$(call TOP_B_FLOW_LIST,RCX_RULES)' \
   ECO_REPORTS=$(TOP_B)/eco ECO_RESULT_DB=$(TOP_B_RESULTS)/6_1_fill.odb ECO_RESULT_SDC=$(TOP_B_RESULTS)/6_1_fill.sdc \
