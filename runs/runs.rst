@@ -538,6 +538,28 @@ timing view are estimates.
      - 0 at every level (sign-off's drc)
      - SIGNOFF PASS at all four levels (27, 28, 29, 29 checks); B 575 disturbed (2.61%); B1 49 spares in use; own checks: all pass, every bad case fails as planted; flat B +0.6 / +5.3, clock skew across levels +8.0 at FF
      - margin-1.rst
+   * - margin-1-r24
+     - opm_top_b on r-23's layouts (worktree build): B's ECO with the result outputs' budget tightened by 30 ps
+     - worktree at 291b529 with e3d027d's ECO (MARGIN_FLOW=on, TOP_B_OUTPUT_MARGIN=30)
+     - final; sign-off clocks, slack and electrical; own flat timing
+     - +34.2 (result_ready); flat +12.5
+     - 0
+     - +4.3 at FF; flat +5.3
+     - 0 (routed)
+     - not read
+     - electrical fails: one transition 347.4 ps (limit 320); clock check passes; 487 disturbed (2.21%)
+     - margin-1.rst
+   * - margin-1-r25
+     - as r-24, with a 280 ps transition limit over the design for the ECO's repair
+     - worktree at 291b529 with 5899411's ECO (TOP_B_OUTPUT_MARGIN=30, TOP_B_DESIGN_SLEW=280)
+     - final; sign-off clocks, slack and electrical; own flat timing
+     - +32.5 (result_ready); flat +16.1
+     - 0
+     - +4.1 at FF; flat +5.3
+     - 0 (routed)
+     - not read
+     - clock, slack and electrical checks pass; 516 disturbed (2.34%); B1 not run
+     - margin-1.rst
 
 Outlines at RTL freeze
 ----------------------

@@ -168,8 +168,14 @@ of this run at all four levels.
   output budget from a partition register at 541.2 ps (+16.9 ps of
   reconvergence pessimism); on the way, an INVx2 of A (`_12498_`) drives
   28 fF with a 192 ps transition. The result registers' leaf and that
-  driver are B's ECO's to mend; it needs a new build and sign-off of B and
-  B1. This item is not closed.
+  driver are B's ECO's to mend. Two knobs of B's ECO, empty by default
+  (`TOP_B_OUTPUT_MARGIN`, `TOP_B_DESIGN_SLEW`), mend it in trial r-25 on
+  r-23's layouts: flat +16.1 ps setup and +5.3 ps hold, sign-off +32.5 ps
+  and +4.1 ps with the clock and electrical checks passing, 2.34%
+  disturbed (`runs/margin-1.rst`; no B1, scan, equivalence, DRC or IR
+  on it). Setting them needs B's digest and except list written again
+  and a full `make signoff`, which did not fit in this session's time
+  after r-23. This item is not closed.
 - B1's flat minimum (+2.4 ps) ends at `spare_08_flop_1`, the spare flop
   whose early leaf clock cost B1 17.9 ps in run r-20: the patch's spares
   are chosen by distance alone, not by their clock arrival.
