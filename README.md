@@ -174,8 +174,8 @@ of this run at all four levels.
   and +4.1 ps with the clock and electrical checks passing, 2.34%
   disturbed (`runs/margin-1.rst`; no B1, scan, equivalence, DRC or IR
   on it). Setting them needs B's digest and except list written again
-  and a full `make signoff`, which did not fit in this session's time
-  after r-23. This item is not closed.
+  and a full `make signoff` (about 4 hours), which has not been run with
+  them. This item is not closed.
 - B1's flat minimum (+2.4 ps) ends at `spare_08_flop_1`, the spare flop
   whose early leaf clock cost B1 17.9 ps in run r-20: the patch's spares
   are chosen by distance alone, not by their clock arrival.
