@@ -275,7 +275,7 @@ longest), with one 4-thread check running beside it for 5 minutes, and in
 a clean clone of 9b663b8 with an empty HOME 22 of 22 in 1,324 s, with no
 other run beside it. At 33dafd3, the release commit, a clean clone with an
 empty HOME passed 22 of 22 in 1,386 s, beside the first 23 minutes of the
-release run's 8-thread build.
+release run's 8-thread build, and at db891be 22 of 22 in 1,328 s.
 
 `build/` holds every result and is rebuilt from committed files. The hand-off
 notes are in `doc/integration.rst`.
