@@ -23,9 +23,10 @@ TOP_B_RESULT_SLEW := 150
 # paths through it keep this much setup slack (ps) at SS: on trial r-7's A that took B's resized
 # cells from 291 to 93 and its disturbed count from 3.40% to 2.95%.
 TOP_B_RESTORE_MARGIN := 30
-# With MARGIN_FLOW=on the ECO's repair is barred from the cells that stepping A's flow bars, but
-# for the scan flops.
-TOP_B_DONT_USE = $(filter-out SDF*,$(TOP_DONT_USE))
+# The ECO's repair is barred from the cells that stepping A's flow bars and from every register
+# master, the scan flops included, so that it resizes no register: the clock tree and its sinks
+# are frozen.
+TOP_B_DONT_USE = $(TOP_DONT_USE) DFF*
 # With MARGIN_FLOW=on the ECO's round on extracted wires repairs setup to this margin (ps) wherever
 # the routed slack ends under it.
 TOP_B_SETUP_AIM := 30
@@ -42,7 +43,7 @@ TOP_B_DESIGN_SLEW ?=
 define TOP_B_ECO
 rm -rf $(TOP_B)
 mkdir -p $(TOP_B_RESULTS) $(TOP_B)/eco $(TOP_B)/final
-$(if $(filter on,$(MARGIN_FLOW)),ECO_RESULT_SLEW=$(TOP_B_RESULT_SLEW) ECO_RESTORE_MARGIN=$(TOP_B_RESTORE_MARGIN) ECO_DONT_USE='$(TOP_B_DONT_USE)' ECO_SETUP_AIM=$(TOP_B_SETUP_AIM) ECO_GATHER_READY=$(TOP_B_GATHER_READY) $(if $(TOP_B_OUTPUT_MARGIN),ECO_OUTPUT_MARGIN=$(TOP_B_OUTPUT_MARGIN) )$(if $(TOP_B_DESIGN_SLEW),ECO_DESIGN_SLEW=$(TOP_B_DESIGN_SLEW) ))ECO_START=$(TOP)/final/opm_top.odb ECO_PINS=eco/pins_b.csv ECO_SDC=constraints/opm_top_b.sdc \
+$(if $(filter on,$(MARGIN_FLOW)),ECO_RESULT_SLEW=$(TOP_B_RESULT_SLEW) ECO_RESTORE_MARGIN=$(TOP_B_RESTORE_MARGIN) ECO_SETUP_AIM=$(TOP_B_SETUP_AIM) ECO_GATHER_READY=$(TOP_B_GATHER_READY) $(if $(TOP_B_OUTPUT_MARGIN),ECO_OUTPUT_MARGIN=$(TOP_B_OUTPUT_MARGIN) )$(if $(TOP_B_DESIGN_SLEW),ECO_DESIGN_SLEW=$(TOP_B_DESIGN_SLEW) ))ECO_DONT_USE='$(TOP_B_DONT_USE)' ECO_START=$(TOP)/final/opm_top.odb ECO_PINS=eco/pins_b.csv ECO_SDC=constraints/opm_top_b.sdc \
   ECO_SLOW_LIBS='$(call TOP_B_FLOW_LIST,SLOW_LIB_FILES)' ECO_FAST_LIBS='$(call TOP_B_FLOW_LIST,FAST_LIB_FILES)' \
   ECO_FILL_CELLS='$(call TOP_B_FLOW_LIST,FILL_CELLS)' ECO_RCX_RULES='$(call TOP_B_FLOW_LIST,RCX_RULES)' \
   ECO_REPORTS=$(TOP_B)/eco ECO_RESULT_DB=$(TOP_B_RESULTS)/6_1_fill.odb ECO_RESULT_SDC=$(TOP_B_RESULTS)/6_1_fill.sdc \
