@@ -5,11 +5,11 @@ foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_START)
 
 # CELLS BARRED
-# ECO_DONT_USE, where given, bars from repair the cells that stepping A's flow bars, the scan flops
-# excepted, so that repair may still give a result register a stronger drive. Without it the ECO
-# added weak and hold cells (INVxp33, HB1xp67) that stepping A's flow never uses; with the scan
-# flops barred as well, the result outputs stayed 74 ps short before routing (run record margin-1,
-# trial r-19).
+# ECO_DONT_USE, where given, bars from repair the cells that stepping A's flow bars and every
+# register master. Without it the ECO added weak and hold cells (INVxp33, HB1xp67) that stepping
+# A's flow never uses. The register masters are barred because the clock tree is frozen: no
+# register may be resized, so repair closes the result outputs with buffers and the sizes and
+# places of combinational cells.
 if {[info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) ne ""} {
   set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
 }
@@ -31,6 +31,35 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+
+# THE FROZEN CLOCK TREE
+# Every cell on a clock net (the tree's buffers, inverters and gates and the sinks that they
+# clock) and every register stays as in stepping A: same master, place and orientation. Repair
+# never sizes or buffers a clock net; the register masters are barred above, and the legalizer
+# moves only new and resized cells, so none of these can change. The set is taken here and
+# checked again before the database is written: the ECO fails if any of them changed.
+proc clock_tree_cells {} {
+  set cells {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      dict set cells [[$iterm getInst] getName] 1
+    }
+  }
+  foreach cell [all_registers -cells] {
+    dict set cells [get_full_name $cell] 1
+  }
+  return [dict keys $cells]
+}
+set frozen_cells [clock_tree_cells]
+if {![llength $frozen_cells]} { error "eco: no clock net and no register found" }
+set frozen_start {}
+foreach name $frozen_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no database instance for clock-tree cell $name" }
+  dict set frozen_start $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+puts "eco: [llength $frozen_cells] clock-tree cells and registers frozen"
 
 set result_input [get_ports result_ready]
 set result_outputs [get_ports {result_valid result_data[*]}]
@@ -309,6 +338,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added, $changed resized or moved, [llength $buffers] port buffers removed"
+
+# FROZEN CELLS CHECKED
+set frozen_changed {}
+foreach name [dict keys $frozen_start] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend frozen_changed "$name removed"
+  } elseif {[dict get $frozen_start $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend frozen_changed "$name [dict get $frozen_start $name] -> [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+}
+foreach name [clock_tree_cells] {
+  if {![dict exists $frozen_start $name]} { lappend frozen_changed "$name added" }
+}
+if {[llength $frozen_changed]} {
+  error "eco: [llength $frozen_changed] clock-tree cells or registers changed: [join [lrange $frozen_changed 0 19] {; }]"
+}
+puts "eco: 0 of [dict size $frozen_start] clock-tree cells and registers changed"
 
 # FILL AND WRITE
 if {$result_budget ne ""} {
