@@ -203,7 +203,8 @@ check-spares-bad:
 # Its pin order against stepping A's layout, and the count of instances that the ECO disturbed.
 .PHONY: check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad
 own-checks-b: top-b
-	$(MAKE) check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad top-b-equivalence \
+	$(MAKE) check-top-b-floorplan check-top-b-floorplan-bad check-eco-count check-eco-count-bad check-eco-except-bad \
+	  top-b-equivalence \
 	  check-flat-timing-b check-flat-timing-b-bad check-clock-skew-b check-spares-top-b
 
 TOP_B_FLOORPLAN_CHECK := python3 scripts/check_top_floorplan.py --pins eco/pins_b.csv --stepping b \
@@ -231,12 +232,30 @@ top-b-except: top-b
 	python3 scripts/eco_count.py --start $(TOP)/final/opm_top.def --final $(BUILD)/opm_top_b/final/opm_top.def \
 	  --write-except signoff/opm_top_b_except.toml
 
-# The bad case disturbs 5% of its cells, and moves, flips, removes and adds one tap each.
+# The bad case disturbs 7% of its cells, resizes a register and moves a clock buffer, and moves,
+# flips, removes and adds one tap each; the except list that it asks for would hold the clock
+# buffer, so none is written.
 BAD_ECO_COUNT := tests/cases/eco_count_bad
 check-eco-count-bad:
 	mkdir -p $(BUILD)
-	! python3 scripts/eco_count.py --start $(BAD_ECO_COUNT)/start.def --final $(BAD_ECO_COUNT)/final.def > $(BUILD)/check_eco_count_bad.log
+	rm -f $(BUILD)/check_eco_count_bad_except.toml
+	! python3 scripts/eco_count.py --start $(BAD_ECO_COUNT)/start.def --final $(BAD_ECO_COUNT)/final.def \
+	  --write-except $(BUILD)/check_eco_count_bad_except.toml > $(BUILD)/check_eco_count_bad.log
+	test ! -e $(BUILD)/check_eco_count_bad_except.toml
 	while read -r fault; do grep -qF "$$fault" $(BUILD)/check_eco_count_bad.log; done < $(BAD_ECO_COUNT)/expected.txt
+
+# The except list's generator refuses a list that holds a register or a cell of the clock tree.
+# Its bad case is cut from stepping B as its ECO was built up to release 1.1, which resized 68
+# registers and moved 30 of them: in the cut, 23 resized and 11 moved.
+BAD_ECO_EXCEPT := tests/cases/eco_except_bad
+.PHONY: check-eco-except-bad
+check-eco-except-bad:
+	mkdir -p $(BUILD)
+	rm -f $(BUILD)/check_eco_except_bad.toml
+	! python3 scripts/eco_count.py --start $(BAD_ECO_EXCEPT)/start.def --final $(BAD_ECO_EXCEPT)/final.def \
+	  --write-except $(BUILD)/check_eco_except_bad.toml > $(BUILD)/check_eco_except_bad.log
+	test ! -e $(BUILD)/check_eco_except_bad.toml
+	while read -r fault; do grep -qF "$$fault" $(BUILD)/check_eco_except_bad.log; done < $(BAD_ECO_EXCEPT)/expected.txt
 
 # The base layers of stepping B as handed off: every component's master, status and place, fill
 # and taps included. A metal-only stepping is built on exactly this base, so the rebuilt B is

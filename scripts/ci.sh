@@ -58,6 +58,8 @@ lane_checks() {
   step check-floorplan-bad make check-floorplan-bad
   step check-spares-bad make check-spares-bad
   step check-eco-metal-bad make check-eco-metal-bad
+  step check-eco-count-bad make check-eco-count-bad
+  step check-eco-except-bad make check-eco-except-bad
   step check-top-b-base-bad make check-top-b-base-bad
   step check-splice-def-bad make check-splice-def-bad
   step check-compare-layers-bad make check-compare-layers-bad
@@ -95,7 +97,7 @@ lane_flow &
 wait
 
 # SUMMARY
-expected=22
+expected=24
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 while read -r verdict name seconds; do

@@ -8,6 +8,8 @@ import sys
 # one of them where it is: a tap that is new, moved, flipped, swapped or removed fails the count.
 PHYSICAL_KINDS = (("fill", re.compile(r"^FILLER")), ("decap", re.compile(r"^DECAP")), ("taps", re.compile(r"^TAPCELL")))
 TAP_LIST_LIMIT = 20
+# The register masters of the cell library: flip-flops, scan flip-flops, latches and clock gates.
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", re.S)
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
@@ -68,6 +70,38 @@ def connections(path):
     return pins
 
 
+def clock_cells(path):
+    """Every instance on a net that the DEF marks USE CLOCK: the tree's cells and the sinks they clock."""
+    cells = set()
+    found = 0
+    inside = False
+    statement = []
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            if not re.search(r"\+\s+USE\s+CLOCK\b", text):
+                continue
+            found += 1
+            head = text.split("+", 1)[0]
+            cells.update(instance for instance, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if instance != "PIN")
+    if not inside:
+        sys.exit(f"eco_count: {path} has no NETS section")
+    if not found:
+        sys.exit(f"eco_count: {path} has no clock net (USE CLOCK)")
+    return cells
+
+
 def kind(master):
     for label, pattern in PHYSICAL_KINDS:
         if pattern.match(master):
@@ -103,6 +137,19 @@ def main():
     moved = sorted(name for name in kept if start[name][1:] != final[name][1:])
     disturbed = set(added) | set(removed) | set(resized) | set(moved)
 
+    # THE CLOCK TREE
+    # Its cells and sinks and every register stay as they were: none may be added, removed,
+    # resized or moved.
+    frozen = clock_cells(args.start) | {name for name in logic if REGISTER.match(start[name][0])}
+    final_frozen = clock_cells(args.final) | {name for name in final_logic if REGISTER.match(final[name][0])}
+    tree_faults = {
+        "added": sorted(final_frozen - set(start)),
+        "removed": sorted(frozen - set(final)),
+        "resized": sorted(name for name in frozen & kept if start[name][0] != final[name][0]),
+        "moved": sorted(name for name in frozen & kept if start[name][1:] != final[name][1:]),
+    }
+    registers_resized = [name for name in tree_faults["resized"] if REGISTER.match(start[name][0])]
+
     # PHYSICAL CELLS
     physical = {}
     for label, _ in PHYSICAL_KINDS:
@@ -118,8 +165,11 @@ def main():
 
     share = 100.0 * len(disturbed) / len(logic)
     print(f"{args.level}: {len(logic)} instances before the ECO (fill, decap and taps not counted)")
-    print(f"{args.level}: {len(added)} added, {len(removed)} removed, {len(resized)} resized, "
-          f"{len(moved)} moved; {len(disturbed)} disturbed, {share:.2f}% against {args.limit_pct:.1f}%")
+    print(f"{args.level}: {len(added)} added, {len(removed)} removed, {len(resized)} resized "
+          f"({len(registers_resized)} of them registers), {len(moved)} moved; "
+          f"{len(disturbed)} disturbed, {share:.2f}% against {args.limit_pct:.1f}%")
+    print(f"{args.level}: clock tree: {len(frozen)} cells, sinks and registers before the ECO; "
+          + ", ".join(f"{len(names)} {label}" for label, names in tree_faults.items()))
     for label in ("fill", "decap"):
         cells = physical[label]
         print(f"{args.level}: {label}: {len(cells['before'])} before, {len(cells['after'])} after; "
@@ -130,8 +180,19 @@ def main():
     for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         if names:
             print(f"{args.level}: {label}: {' '.join(names[:8])}{' ...' if len(names) > 8 else ''}")
+    faults = []
     if args.write_except:
         names = sorted(set(removed) | set(moved))
+        # A register or a cell of the clock tree never stands in the list: sign-off's clock_tree
+        # item must judge every one of them.
+        barred = [name for name in names if name in frozen]
+        faults += [f"the except list would hold {name}, a clock-tree cell or register" for name in barred][:TAP_LIST_LIMIT]
+        if len(barred) > TAP_LIST_LIMIT:
+            faults.append(f"{len(barred) - TAP_LIST_LIMIT} more clock-tree cells or registers not listed")
+        if barred:
+            print(f"{args.level}: except list not written: {len(barred)} of its {len(names)} cells stand in the "
+                  "clock tree or are registers")
+    if args.write_except and not faults:
         with open(args.write_except, "w") as handle:
             handle.write(f"# Generated by make top-b-except (scripts/eco_count.py) from the ECO's layout; do not edit.\n"
                          f"# The {len(removed)} cells that the ECO removed and the {len(moved)} that it moved.\n"
@@ -140,7 +201,6 @@ def main():
             handle.write("]\n")
 
     # CONNECTIONS
-    faults = []
     if args.metal_only:
         before_pins = connections(args.start)
         after_pins = connections(args.final)
@@ -164,6 +224,10 @@ def main():
             faults += [f"{label} {name} removed" for name in cells["removed"]][:TAP_LIST_LIMIT]
 
     # VERDICT
+    for label, names in tree_faults.items():
+        faults += [f"clock-tree cell or register {name} {label}" for name in names][:TAP_LIST_LIMIT]
+        if len(names) > TAP_LIST_LIMIT:
+            faults.append(f"{len(names) - TAP_LIST_LIMIT} more clock-tree cells or registers {label}, not listed")
     if share > args.limit_pct:
         faults.append(f"{len(disturbed)} disturbed instances are {share:.2f}% of {len(logic)}, over {args.limit_pct:.1f}%")
     tap_faults = [f"tap {name} new at {place(taps['after'][name])}" for name in taps["new"]]

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-# Writes start.def and final.def here: 100 cells, ten fillers and ten taps. The ECO adds one cell,
-# removes one, resizes one and moves two, 5% against the 3% limit. It also moves one tap, flips
-# one, removes one and adds one. Run from the repository's root.
+# Writes start.def and final.def here: 100 cells, ten fillers and ten taps. Cells 90 to 99 are
+# registers that clock buffer cell_89 clocks. The ECO adds one cell, removes one, resizes one and
+# moves two, and also resizes register cell_90 and moves cell_89: 7% against the 3% limit, and
+# two cells of the clock tree changed. It also moves one tap, flips one, removes one and adds one.
+# Run from the repository's root.
 CASE = "tests/cases/eco_count_bad"
 
 
@@ -10,12 +12,15 @@ def write(path, cells):
              "DESIGN opm_top ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 100000 100000 ) ;",
              f"COMPONENTS {len(cells)} ;"]
     lines += [f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;" for name, master, status, x, y, orient in cells]
-    lines += ["END COMPONENTS", "END DESIGN", ""]
+    lines += ["END COMPONENTS", "NETS 2 ;", "    - clk ( PIN clk ) ( cell_89 A ) + USE CLOCK ;",
+              "    - clk_leaf ( cell_89 Y ) " + " ".join(f"( cell_{index} CLK )" for index in range(90, 100))
+              + " + USE CLOCK ;", "END NETS", "END DESIGN", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
 
-start = [(f"cell_{index}", "BUFx2_ASAP7_75t_R", "PLACED", 1000 * index, 0, "N") for index in range(100)]
+start = [(f"cell_{index}", "BUFx2_ASAP7_75t_R" if index < 90 else "DFFHQNx1_ASAP7_75t_R", "PLACED", 1000 * index, 0, "N")
+         for index in range(100)]
 start += [(f"FILLER_0_{index}", "FILLER_ASAP7_75t_R", "PLACED", 1000 * index, 270, "N") for index in range(10)]
 start += [(f"TAP_{index}", "TAPCELL_ASAP7_75t_R", "FIXED", 10000 * index, 810, "FS") for index in range(10)]
 
@@ -23,10 +28,12 @@ final = []
 for name, master, status, x, y, orient in start:
     if name in ("cell_7", "TAP_8"):
         continue
-    if name in ("cell_1", "cell_2", "TAP_3"):
+    if name in ("cell_1", "cell_2", "cell_89", "TAP_3"):
         x += 54
     if name == "cell_3":
         master = "BUFx4_ASAP7_75t_R"
+    if name == "cell_90":
+        master = "DFFHQNx2_ASAP7_75t_R"
     if name == "TAP_5":
         orient = "N"
     final.append((name, master, status, x, y, orient))

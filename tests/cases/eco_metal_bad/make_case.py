@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Writes start.def, final.def and used.csv here for a metal-only change: 20 cells, two spares and
-# five fill cells. The change rewires spare_00_inv_0 as it should, but it also moves cell_2 one site,
+# five fill cells, and a register on the clock net. The change rewires spare_00_inv_0 as it should, but it also moves cell_2 one site,
 # removes the fill cell FILLER_0_3, and lists spare_00_nand2_0 as used although its pins kept their
 # tie. Run from the repository's root.
 CASE = "tests/cases/eco_metal_bad"
@@ -12,8 +12,8 @@ def write(path, cells, nets):
              f"COMPONENTS {len(cells)} ;"]
     lines += [f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;" for name, master, status, x, y, orient in cells]
     lines += ["END COMPONENTS", f"NETS {len(nets)} ;"]
-    lines += [f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + " + USE SIGNAL ;"
-              for name, pins in nets]
+    lines += [f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins)
+              + f" + USE {'CLOCK' if name == 'clk' else 'SIGNAL'} ;" for name, pins in nets]
     lines += ["END NETS", "END DESIGN", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -22,9 +22,11 @@ def write(path, cells, nets):
 start = [(f"cell_{index}", "BUFx2_ASAP7_75t_R", "PLACED", 1000 * index, 0, "N") for index in range(20)]
 start += [("spare_00_inv_0", "INVx2_ASAP7_75t_R", "FIXED", 0, 540, "N"),
           ("spare_00_nand2_0", "NAND2x1_ASAP7_75t_R", "FIXED", 216, 540, "N"),
-          ("spare_00_tie_1", "TIELOx1_ASAP7_75t_R", "FIXED", 540, 540, "N")]
+          ("spare_00_tie_1", "TIELOx1_ASAP7_75t_R", "FIXED", 540, 540, "N"),
+          ("reg_0", "DFFHQNx1_ASAP7_75t_R", "PLACED", 0, 1080, "N")]
 start += [(f"FILLER_0_{index}", "FILLER_ASAP7_75t_R", "PLACED", 1000 * index, 270, "N") for index in range(5)]
 start_nets = [(f"n{index}", [(f"cell_{index}", "Y"), (f"cell_{index + 1}", "A")]) for index in range(19)]
+start_nets.append(("clk", [("PIN", "clk"), ("reg_0", "CLK")]))
 start_nets.append(("spare_00_low_1", [("spare_00_tie_1", "L"), ("spare_00_inv_0", "A"),
                                       ("spare_00_nand2_0", "A"), ("spare_00_nand2_0", "B")]))
 
