@@ -47,7 +47,7 @@ proc clock_tree_cells {} {
     }
   }
   foreach cell [all_registers -cells] {
-    dict set cells [get_full_name $cell] 1
+    dict set cells [[sta::sta_to_db_inst $cell] getName] 1
   }
   return [dict keys $cells]
 }
