@@ -75,8 +75,14 @@ Core reset alone
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-* The APB bridge and the interrupt synchronizer reset. ``apb_pready`` is 0
-  and ``apb_irq`` is 0 while the APB reset is applied.
+* The APB bridge resets, and ``apb_pready`` is 0 while the APB reset is
+  applied. The synchronizers have no reset: ``apb_irq`` is held at 0 while
+  the APB reset is applied and follows the alarm bits again as soon as the
+  release takes effect, and the APB side keeps following the core's reset
+  level through an APB reset.
+* An access whose first access cycle falls before the APB release takes
+  effect waits for the release and is then answered as any other: with
+  ``apb_pslverr`` = 1 if the core is seen in reset then, otherwise executed.
 * The core keeps running: windows, dumps and the result stream continue.
 * A core-side access already started completes in the core (a write
   takes effect) and its answer is discarded. After the release the bridge
@@ -130,8 +136,8 @@ Window
 
 A window covers the tap words sampled at the pins in L consecutive core
 cycles, with timestamps T to T + L - 1. The header of the window's result
-stream gives T and L. L is the value of ``WIN_LENGTH``, raised to 16 if it
-is smaller (0 and 1 are raised too).
+stream gives T and L. L is the value of ``WIN_LENGTH`` when the window
+starts, raised to 16 if it is smaller (0 and 1 are raised too).
 
 In a window, each instance counts each symbol of a valid tap word whose
 lane is enabled into the histogram of its point. Words outside windows are
@@ -142,10 +148,11 @@ Window starts:
 * A write of 1 to ``WIN_CONTROL.start`` requests one window. With
   ``WIN_CONTROL.continuous`` = 1, a new window is requested again as soon as
   each window's result stream has ended, until the bit is cleared.
-* A requested window starts in the first cycle in which every instance is
-  idle and the result stream has ended, which is when its summary word has
-  been taken at the pins. In continuous mode the next window is requested
-  at that moment, and ``WIN_STATUS.busy`` is 1 from a window's start until
+* A requested window starts once every instance is idle and the result
+  stream has ended. A start that waits for a stream to end takes as its
+  first tap word the one sampled at the pins two core edges after the edge
+  at which the stream's summary word is taken. In continuous mode the next
+  window is requested at the edge at which the summary word is taken, and ``WIN_STATUS.busy`` is 1 from a window's start until
   then. Clearing ``continuous`` does not cancel a start that is already
   pending. After a start the timebase waits
   until it has seen every instance leave idle before it tests for idle
@@ -316,7 +323,7 @@ reset. ``result_ready`` may take any value in any cycle.
 
 Each window gives 8338 words in this order: one header word, then the dump
 of instance 0 to instance 7 in turn (1042 words each), then one summary
-word.
+word. The header enters the stream when the window starts.
 
 .. list-table:: Header and summary words
    :header-rows: 1
@@ -351,8 +358,8 @@ word.
      - SNR, M, drop count of the window (saturating)
    * - 1
      - [63:32], [31:0]
-     - symbols offered to the histograms in the window, valid tap words in
-       the window
+     - symbols offered to the histograms in the window (saturating), valid
+       tap words in the window (saturating)
    * - 2 + p (p = 0 to 15)
      - [63:48], [47:32], [31:16], [15:0]
      - SNR_p, d_I, d_Q, min(65535, N_p >> 4) (Q12.4)
@@ -402,6 +409,7 @@ first access cycle with ``apb_pslverr`` = 1 and has no effect. Writes to
 read-only bits are ignored. Instance n (0 to 7) occupies byte addresses
 0x2000 + 0x400 n to 0x23FC + 0x400 n, one 32-bit word for each of its 256
 word addresses, and words that the table below does not list read 0.
+Bits that a register does not list read 0 and ignore writes.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -533,7 +541,9 @@ reset does not change it.
      - ``STATUS``
      - RO
      - 
-     - [0] idle, [1] window, [2] estimating, [3] dumping, [4] clearing
+     - [0] idle, [1] window, [2] estimating, [3] dumping (from the end of
+       estimation to the last dump word, the wait for the turn included),
+       [4] clearing
    * - 0x05
      - ``DROPS``
      - RO
@@ -543,12 +553,12 @@ reset does not change it.
      - ``OFFERED``
      - RO
      - 0
-     - symbols offered in the current or last window
+     - symbols offered in the current or last window (saturating)
    * - 0x07
      - ``WORDS``
      - RO
      - 0
-     - valid tap words in the current or last window
+     - valid tap words in the current or last window (saturating)
    * - 0x10 + p
      - ``CENTROID_I``
      - RO
@@ -620,7 +630,11 @@ Requests that meet
      - The macro returns an unknown value. The bank unit never uses such
        a read: the forwarded value replaces it.
    * - Counter at 65535
-     - Stays at 65535; the symbol is counted neither as dropped nor again.
+     - Stays at 65535. An accepted update of it adds nothing and is not a
+       drop; an update that the queue drops is counted as dropped.
+   * - W1C of an ``ALARM_STATUS`` bit in the cycle in which the summary sets
+       it
+     - The bit stays set.
    * - Register write during a window
      - Takes effect from its arrival. Not used by the testbench.
    * - Window start during estimation or a dump

@@ -284,8 +284,8 @@ stepping A. APB, scan, clocks and resets enter on the west edge.
 
 The partition is sized for 52% utilization: 136.4 x 118.8 um at one
 adapting lane (35,162 cells at synthesis). The top's die follows from it:
-604.4 x 300.2 um, with channels of 11.8 um between columns and 10.3 um
-between rows and a south strip of 47.5 um. Its eight macros stand in four
+604.4 x 300.2 um, with channels of 11.8 um between columns and 10.8 um
+between rows and a south strip of 47.5 um. The partition's eight SRAMs stand in four
 columns of two, two columns against the west edge and two against the
 east edge. In each pair the column west of the bank channel is mirrored
 (MY, pins on its east side) and the column east of it is R0 (pins on its
