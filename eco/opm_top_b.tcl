@@ -236,10 +236,10 @@ if {[info exists ::env(ECO_RESULT_SLEW)] && $::env(ECO_RESULT_SLEW) ne ""} {
   set_max_transition $::env(ECO_RESULT_SLEW) $result_outputs
 }
 # ECO_DESIGN_SLEW (ps), where given, limits the transition over the whole design for the ECO's
-# repair. With the output budget tightened, an INVx4 of stepping A left on some 250 um of wire
-# to a result output's repeater broke sign-off's limit (347 ps against 320; in release run r-23
-# 315 ps); with 280 ps here it passed (run record margin-1, r-24 and r-25). On trial only: unset
-# by default.
+# repair. The estimates on global routes read the transition on the long wires to the moved pins'
+# repeaters low: with the registers frozen, an INVx2, an INVx3 and a buffer of stepping A on such
+# wires read 327 to 345 ps in sign-off against its limit of 320 (run record top-b-2-frozen), and
+# with 280 ps here every pin passed.
 if {[info exists ::env(ECO_DESIGN_SLEW)] && $::env(ECO_DESIGN_SLEW) ne ""} {
   set_max_transition $::env(ECO_DESIGN_SLEW) [current_design]
 }
