@@ -5,7 +5,11 @@ Stepping B moves the 66 result pins (``result_valid``, ``result_ready``,
 ``result_data[63:0]``) from the east end of the south edge to the west end,
 into the 40 um kept free there, in the same order. The tap input delay
 rises to 485 ps and the result stream delays to 445 ps. The RTL, the
-partitions, the tap pins and the clock tree stay as in stepping A.
+partitions, the tap pins and the clock tree's buffers stay as in stepping
+A. The tree's sinks did not in the ECO recorded here, nor up to release
+1.1: repair resized result registers and legalization moved some of them
+(below). From release 1.2 the ECO freezes the whole tree with its sinks
+and every register (``top-b-2-frozen.rst``).
 
 ``make top-b`` runs ``eco/opm_top_b.tcl`` on a copy of stepping A's routed
 top (``build/opm_top/final/opm_top.odb``):
@@ -121,8 +125,13 @@ removed cells are the 68 port buffers and the buffers that the setup repair
 took out of the rebuilt chains; the 108 moved cells are resized cells that
 legalization shifted. ``signoff/opm_top_b_except.toml`` lists the removed
 and moved cells for the frozen table's placement item, written by
-``make top-b-except`` from the ECO's layout. The clock tree, the logic and
-the outline are kept without exception.
+``make top-b-except`` from the ECO's layout. The logic and the outline are
+kept without exception. The clock tree's buffers are kept too, but not its
+sinks: 26 of the moved cells are result registers that repair resized, so
+the list, which applies to the frozen table's every item, kept sign-off's
+``clock_tree`` item from judging them, and registers resized in place
+stood in no list. Against the requirements' frozen clock tree this B is
+not acceptable; release 1.2 replaces it (``top-b-2-frozen.rst``).
 
 Sign-off
 --------
