@@ -338,7 +338,10 @@ Steppings
 ---------
 
 Stepping B keeps stepping A's logic and moves the result pins to the west
-end of the south edge, with the port budgets given above. Stepping B1 is a
+end of the south edge, with the port budgets given above. It keeps A's
+clock tree with its sinks: its ECO adds, removes, moves or resizes no
+clock buffer, clock gate or register, and closes the paths to the moved
+pins with buffers and the sizes and places of combinational cells. Stepping B1 is a
 metal-only revision of B with one functional change. ``alarm_aggregate``
 keeps the index of the running minimum SNR beside it, taken from the
 result stream's turn when an instance's first dump word arrives, and
