@@ -39,19 +39,18 @@ def components(path):
     return cells
 
 
-def connections(path):
-    """(instance, pin) -> net from the NETS section of a DEF."""
-    pins = {}
-    inside = False
+def nets(path):
+    """Each net of the DEF's NETS section: its name, its (instance, pin) pairs and whether it is a clock net."""
+    found = False
     statement = []
     with open(path) as stream:
         for line in stream:
             if line.startswith("NETS "):
-                inside = True
+                found = True
                 continue
             if line.startswith("END NETS"):
                 break
-            if not inside:
+            if not found:
                 continue
             statement.append(line)
             if not line.rstrip().endswith(";"):
@@ -62,44 +61,23 @@ def connections(path):
             match = re.match(r"\s*-\s+(\S+)", head)
             if not match:
                 sys.exit(f"eco_count: unparsed net in {path}: {head[:80]}")
-            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
-                if instance != "PIN":
-                    pins[(instance, pin)] = match.group(1)
-    if not inside:
+            pins = [(instance, pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if instance != "PIN"]
+            yield match.group(1), pins, bool(re.search(r"\+\s+USE\s+CLOCK\b", text))
+    if not found:
         sys.exit(f"eco_count: {path} has no NETS section")
-    return pins
+
+
+def connections(path):
+    """(instance, pin) -> net from the NETS section of a DEF."""
+    return {key: name for name, pins, _ in nets(path) for key in pins}
 
 
 def clock_cells(path):
     """Every instance on a net that the DEF marks USE CLOCK: the tree's cells and the sinks they clock."""
-    cells = set()
-    found = 0
-    inside = False
-    statement = []
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("NETS "):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not inside:
-                continue
-            statement.append(line)
-            if not line.rstrip().endswith(";"):
-                continue
-            text = " ".join(statement)
-            statement = []
-            if not re.search(r"\+\s+USE\s+CLOCK\b", text):
-                continue
-            found += 1
-            head = text.split("+", 1)[0]
-            cells.update(instance for instance, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if instance != "PIN")
-    if not inside:
-        sys.exit(f"eco_count: {path} has no NETS section")
-    if not found:
+    clocked = [pins for _, pins, clock in nets(path) if clock]
+    if not clocked:
         sys.exit(f"eco_count: {path} has no clock net (USE CLOCK)")
-    return cells
+    return {instance for pins in clocked for instance, _ in pins}
 
 
 def kind(master):
