@@ -560,6 +560,39 @@ timing view are estimates.
      - not read
      - clock, slack and electrical checks pass; 516 disturbed (2.34%); B1 not run
      - margin-1.rst
+   * - top-b-2-f1
+     - opm_top_b on the clean clone's A: ECO with every register master barred and the clock tree checked
+     - cfa91ac
+     - final; sign-off frozen, electrical, slack and clocks
+     - +26.3 (result_ready)
+     - 0
+     - +4.4 at FF
+     - 0 (routed)
+     - not read
+     - electrical fails: 3 pins over 320 ps at SS, worst 345.5 ps; 434 disturbed (1.97%), no register or clock-tree cell changed
+     - top-b-2-frozen.rst
+   * - top-b-2-f2
+     - as f-1, with a 280 ps transition limit over the design for the repair
+     - 419b0f3
+     - final; sign-off frozen, electrical, slack and clocks; own flat timing and clock skew
+     - +32.6 (result_ready); flat +13.2
+     - 0
+     - +4.3 at FF; flat +5.3
+     - 0 (routed)
+     - not read
+     - the four checks pass (worst transition 259.3 ps); 568 disturbed (2.57%), no register or clock-tree cell changed; clock skew +8.0 at FF
+     - top-b-2-frozen.rst
+   * - release-1.2
+     - all levels: ``make signoff THREADS=8`` in the trials' clean clone, moved forward to the release commit
+     - 7aae556
+     - sign-off, full (B1's top run started half an hour after A's and B's)
+     - partition +22.0, A +67.1, B +32.6 (result_ready), B1 +13.7
+     - 0
+     - partition +11.4, A +4.6, B +4.3, B1 +4.3 at FF
+     - 0 (routed)
+     - 0 at every level (sign-off's drc)
+     - SIGNOFF PASS at all four levels (27, 28, 29, 29 checks); B 568 disturbed (2.57%), 0 registers; own checks: all pass, every bad case fails as planted; flat B +13.2 / +5.3, B1 +4.4 / +5.3, clock skew across levels +8.0 at FF
+     - top-b-2-frozen.rst
 
 Outlines at RTL freeze
 ----------------------

@@ -34,34 +34,34 @@ opm_top,wire_length_um,567291
 opm_top_b,bench_cycles,20586
 opm_top_b,bench_dropped_ppm,8
 opm_top_b,bench_symbols_per_cycle,4
-opm_top_b,cell_area_um2,3209.03
+opm_top_b,cell_area_um2,3224.41
 opm_top_b,core_area_um2,181455
 opm_top_b,die_area_um2,181455
 opm_top_b,excepted_endpoints,472
 opm_top_b,exceptions,18
-opm_top_b,hold_slack_ns,0.004352
+opm_top_b,hold_slack_ns,0.004306
 opm_top_b,max_delays_ns,0.888
 opm_top_b,multicycles,23
 opm_top_b,period_ns,0.888
-opm_top_b,power_mw,711.492
-opm_top_b,setup_slack_ns,0.038799
+opm_top_b,power_mw,711.497
+opm_top_b,setup_slack_ns,0.032559
 opm_top_b,synth_cells,11716
 opm_top_b,timed_endpoints,20226
-opm_top_b,wire_length_um,563974
+opm_top_b,wire_length_um,566034
 opm_top_b1,bench_cycles,20586
 opm_top_b1,bench_dropped_ppm,8
 opm_top_b1,bench_symbols_per_cycle,4
-opm_top_b1,cell_area_um2,3209.03
+opm_top_b1,cell_area_um2,3224.41
 opm_top_b1,core_area_um2,181455
 opm_top_b1,die_area_um2,181455
 opm_top_b1,excepted_endpoints,472
 opm_top_b1,exceptions,18
-opm_top_b1,hold_slack_ns,0.00438
+opm_top_b1,hold_slack_ns,0.00431
 opm_top_b1,max_delays_ns,0.888
 opm_top_b1,multicycles,23
 opm_top_b1,period_ns,0.888
-opm_top_b1,power_mw,711.495
-opm_top_b1,setup_slack_ns,0.011407
+opm_top_b1,power_mw,711.5
+opm_top_b1,setup_slack_ns,0.013657
 opm_top_b1,synth_cells,11687
 opm_top_b1,timed_endpoints,20238
-opm_top_b1,wire_length_um,565147
+opm_top_b1,wire_length_um,567204

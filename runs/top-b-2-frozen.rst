@@ -124,3 +124,67 @@ judges every sink.
 B1's metal-only ECO on f-2's B took the same 49 spares into use and changed
 84 nets, masks M1 to M4 and V1 to V3; its count found no cell changed and
 the 5,020 clock-tree cells and registers as in B.
+
+Release run
+-----------
+
+The clean clone of these trials, with nothing changed in it, was moved
+forward by fast-forward to 7aae556 (B's digest and except list of f-2),
+and ``make signoff THREADS=8`` ran there from 04:43 to 07:06 (exit 0). Its
+``build/`` had been empty when the clone was made at 34c86c7; every stage
+had since been built in it, each by ``make`` where its inputs' content
+changed, and the run found all of them up to date: the partition and A
+as built at 34c86c7 (their inputs did not change after it), B as built
+at 419b0f3 and matched with the committed digest by ``check-top-b-base``,
+B1 as built on that B. The end of a CI run of 68a592e (24 of 24 steps,
+1,286 s) and a timing run of sign-off on that B1 (frozen, clocks, slack,
+electrical; its own folder) ran beside its first minutes. The least free
+memory logged was 13.3 GB, with B1's sign-off starting beside A's and
+B's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS / hold at FF (ps)
+     - Other figures
+   * - ``opm_monitor``
+     - SIGNOFF PASS, 27 checks
+     - +22.0 / +11.4
+     - port skew 12.0 ps, clock transition 31.8 ps, IR 0.37%, DRC 0
+   * - A
+     - SIGNOFF PASS, 28 checks
+     - +67.1 / +4.6
+     - port skew 34.9 ps, IR 2.21%, DRC 0
+   * - B
+     - SIGNOFF PASS, 29 checks
+     - +32.6 / +4.3
+     - frozen 5 of 5 (317 cells excepted, none a register or clock-tree
+       cell), 568 disturbed (2.57%), IR 2.21%, DRC 0
+   * - B1
+     - SIGNOFF PASS, 29 checks
+     - +13.7 / +4.3
+     - frozen 16 of 16, 49 spares, 84 nets, IR 2.21%, DRC 0
+
+B's worst setup path runs from ``result_ready`` into
+``u_result_stream.output_last``. The partition's and A's figures equal
+release run r-23's (run record margin-1), as their layouts do.
+
+Own checks, all passing on the design, every bad case failing as planted
+(``runs/own-checks-release.txt``): SLVT 1.3% in the partition and 1.2%
+over the block; flat timing A +32.1 / +5.3, B +13.2 / +5.3 (``result_ready``
+into ``result_data[27]``), B1 +4.4 / +5.3 (into ``spare_08_flop_1``);
+clock skew across the levels at A, B and B1 with +8.0 ps least margin at
+FF; scan, reset from X, floorplans, spares, equivalence of the placed
+partition and of A and B; B's ECO count with the clock tree::
+
+    opm_top: 159 added, 175 removed, 192 resized (0 of them registers), 142 moved; 568 disturbed, 2.57% against 3.0%
+    opm_top: clock tree: 5020 cells, sinks and registers before the ECO; 0 added, 0 removed, 0 resized, 0 moved
+
+Against release 1.1 (r-23), B's sign-off setup is 6.2 ps less (+32.6
+against +38.8; release 1.0 +25.5), its hold 0.1 ps less, and its
+disturbed share 0.04 points less; B's flat setup is 12.6 ps more (+13.2
+against +0.6) and B1's 2.0 ps more. The registers of the result stream
+keep A's sizes and places, and the result outputs are driven through the
+buffers that repair added.

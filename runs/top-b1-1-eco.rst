@@ -351,6 +351,42 @@ clocks it early (r-20: -17.9 ps at sign-off), and +18.9 ps into
 scan shift through 36 chains, reset from X, spares and floorplan pass on
 B1.
 
+Stepping B with its clock tree frozen: release 1.2 at 7aae556
+-------------------------------------------------------------
+
+In release 1.2's release run (run record top-b-2-frozen) B1's ECO ran on
+the B whose ECO resizes and moves no register, after ``check-top-b-base``
+matched it with the digest committed at 7aae556. It took the same 49
+spares as in r-23 (6 SDFHx1, 6 AOI22x1, 9 NAND2x1, 7 NOR2x1, 7 INVx2,
+14 BUFx2, in clusters 00, 01, 02, 04, 05, 06, 08, 09, 10, 12 and 16) and
+changed 84 nets; the ECO count reads 0 cells added, removed, resized or
+moved, the 5,020 clock-tree cells, sinks and registers as in B, and 54
+instances with changed connections, 49 of them spares.
+``compare_layers.py`` against B in that build:
+
+::
+
+  M1: 160 added, 115 removed; 83 nets changed
+  V1: 160 added, 115 removed; 83 nets changed
+  M2: 959 added, 511 removed; 84 nets changed
+  V2: 402 added, 143 removed; 77 nets changed
+  M3: 1422 added, 358 removed; 77 nets changed
+  V3: 500 added, 60 removed; 67 nets changed
+  M4: 768 added, 105 removed; 67 nets changed
+  V4: unchanged, 55854 shapes
+  masks changed: M1 V1 M2 V2 M3 V3 M4
+  frozen layers unchanged: M5 M6 M7 M8 M9 V5 V6 V7 V8 V9
+
+Sign-off (``runs/signoff-opm_top_b1.txt``): SIGNOFF PASS, 29 checks, the
+frozen check 16 of 16. Setup at SS +13.7 ps, from
+``u_apb_bridge.access_write`` into ``u_top_regs.access_rdata[1]`` (B
+alone: +32.6 ps, on result_ready into ``u_result_stream.output_last``);
+hold at FF +4.3 ps, as at B. The own flat timing check reads B1 at
++4.4 ps setup, from ``u_alarm_aggregate.minimum_snr[3]`` into
+``spare_08_flop_1``, and +5.3 ps hold at FF. Clock skew across the levels
+(+8.0 ps least margin at FF), scan shift through 36 chains, reset from X,
+spares and floorplan pass on B1.
+
 Not run here
 ------------
 

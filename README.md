@@ -16,30 +16,44 @@ SNR, and `ID` reads 0x4F504D02.
 
 ![Routed top of stepping A: eight partitions in two rows, the top logic and its wiring in the south strip and the channels](doc/images/opm_top_routed.png)
 
-Stepping A's routed top of release 1.1 (the partitions are drawn as their
-abstracts). Stepping B's is `doc/images/opm_top_b_routed.png`, with the
-result bus at the west end, stepping B1's is
-`doc/images/opm_top_b1_routed.png`, and the routed partition's is
-`doc/images/opm_monitor_routed.png`, all from the build of release run
-r-23 at 33dafd3.
+Stepping A's routed top of releases 1.1 and 1.2 (the partitions are drawn
+as their abstracts). Stepping B's is `doc/images/opm_top_b_routed.png`,
+with the result bus at the west end, and stepping B1's is
+`doc/images/opm_top_b1_routed.png`, both from release 1.2's release run
+at 7aae556; the routed partition's is `doc/images/opm_monitor_routed.png`.
+The partition's and A's pictures are from release run r-23 at 33dafd3;
+release 1.2's build drew them again pixel for pixel.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds spare cells to both levels and stepping B1. Its A and B
-replace release 1.0's in the hand-off; release 1.0 stays buildable from
-its release commit 160ed62.
+Release 1.1 added spare cells to both levels and stepping B1. Release 1.2
+replaces steppings B and B1 of release 1.1. Its B keeps
+stepping A's clock tree with every sink, as the requirements for stepping
+B ask ("no clock buffer, gate or sink is added, moved or resized"):
+release 1.1's B resized 68 registers and moved 30 of them, which its
+except list kept from sign-off's `clock_tree` item (run record
+`runs/top-b-2-frozen.rst`). B's ECO now bars every register master from
+repair, checks the 5,020 cells on clock nets and registers before it
+writes its database, and closes the moved result outputs with buffers and
+the sizes and places of combinational cells, under a 280 ps transition
+limit for its repair. The ECO count fails on any clock-tree cell or
+register changed, and the except list's generator refuses a list that
+would hold one. The partition and stepping A are release 1.1's, layout for
+layout. Release 1.1's B and B1 are not delivered: they break the frozen
+clock tree. Release 1.1 stays reachable at 33dafd3, release 1.0 at 160ed62.
 
-**Release 1.1 is signed off at commit 33dafd3.** It meets release 1.0's
-figures in every sign-off figure, the clock skew across the levels and the
-SLVT share (table below); the own flat timing check reads stepping B's
-setup thinner than release 1.0 did (+0.6 ps against +10.0 ps, Open items).
-One `make signoff THREADS=8` from a clean checkout of 33dafd3, with an
-empty `build/` (run r-23, 3 h 55 min on this 15-core machine), built every
-level to GDS with both ECOs (stepping B matched the committed digest of
-its base layers), ran the sign-off command on each level, the three tops
-side by side (B1's half an hour after the others), and then the project's
-own checks. Every own check passed on
-the design, and every bad case failed as planted.
+**Release 1.2 is signed off at commit 7aae556.** One `make signoff
+THREADS=8` ran at 7aae556 in a clean clone (no local change) whose
+`build/` had been empty when it was cloned at 34c86c7 and whose stages
+had been built there by `make` as the clone moved forward by fast-forward
+(release run release-1.2, 2 h 23 min, exit 0; every build stage was found
+up to date, stepping B matched the committed digest of its base layers).
+It ran the sign-off command on each level, the three tops side by side
+(B1's half an hour after the others), and then the project's own checks.
+Every own check passed on the design, and every bad case failed as
+planted. Commits after 7aae556 change records, documents and a refactor of
+the ECO count whose output on this build and on its bad cases was checked
+to be the same; no stage's input.
 
 | Level | Verdict of `signoff run` | Report excerpt |
 |---|---|---|
@@ -52,47 +66,48 @@ The checks that read N/A say why in the excerpts: no antenna rules in the
 kit, no `[[rebuilt]]` view or `[[fault]]` listed, nothing frozen at the
 partition and at A, the partition's `levels` has no hardened block below
 it, and `lock`, which compares the project's copy of the locked limits
-with the customer's, had no customer's copy beside the clean checkout.
-`signoff lock` in the project's working checkout at 33dafd3 passed (no
-locked file missing or changed); it is the only check here made apart
-from that run. The own checks' summary lines are in
-`runs/own-checks-release.txt`.
+with the customer's, had no customer's copy beside the clean clone.
+`signoff lock` in the project's working checkout passed (no locked file
+missing or changed); it is the only check here made apart from that run.
+B's frozen check passes 5 of 5 items with 317 cells excepted from its
+placement item (the 175 that the ECO removed and the 142 that it moved),
+none of them a register or a cell of the clock tree. The own checks'
+summary lines are in `runs/own-checks-release.txt`.
 
-The same release was first signed off at 27a813c (SIGNOFF PASS at all four
-levels), with less margin than release 1.0 at the partition's hold and
-the steppings' setup. The flow of 33dafd3 (`MARGIN_FLOW=on`, the default;
-`runs/margin-1.rst`) adds to it: at the partition, its SRAM clock buffers
-fed through buffers of their own, so that the tree holds every port
-register within 12 ps of the mean; a hold ECO after routing, which also
-trims the data inputs' hold chains; SLVT cells taken back to LVT where
-slack allows. At the top, repair aimed 40 ps above zero and a setup ECO
-after routing, each partition's clock delay recentred on the wider
-windows, and tree buffers ahead of `result_ready`'s capture registers
-only while these stay within 30 ps of the port registers' mean. In
-stepping B's ECO: a transition limit at the result outputs, resized cells
-given back their sizes and places where timing allows, the cells that A's
-flow bars barred (scan flops excepted), a setup margin on extracted wires,
-and `result_ready`'s far gates moved to its capture registers. Release
-1.1's first flow stays buildable with `make MARGIN_FLOW=off` together with
-stepping B's digest and except list of 27a813c.
-
-| Figure (sign-off unless named) | Release 1.0 (160ed62) | Release 1.1 at 27a813c | Release 1.1 at 33dafd3 |
+| Figure (sign-off unless named) | Release 1.0 (160ed62) | Release 1.1 (33dafd3) | Release 1.2 (7aae556) |
 |---|---|---|---|
-| partition setup at SS, hold at FF | +18.0, +9.9 ps | +27.0, +5.4 ps | +22.0, +11.4 ps |
-| stepping A setup, hold | +48.6, +3.5 ps | +42.5, +8.0 ps | +67.1, +4.6 ps |
-| stepping B setup, hold | +25.5, +2.5 ps | +8.1, +8.2 ps | +38.8, +4.4 ps |
-| stepping B1 setup, hold | — | +9.6, +7.7 ps | +11.4, +4.4 ps |
-| flat A setup, hold (own check) | +19.3, +3.5 ps | +33.2, +1.7 ps | +32.1, +5.3 ps |
-| flat B setup, hold (own check) | +10.0, +2.4 ps | +7.6, +6.8 ps | +0.6, +5.3 ps (B1: +2.4, +5.3 ps) |
-| clock skew across levels, least margin at FF (own check) | +1.8 ps | +0.4 ps (A), +0.5 ps (B, B1) | +8.0 ps (A, B and B1) |
-| SLVT share, partition and whole block (own check) | 3.2%, 3.0% | 3.7%, 3.5% | 1.3%, 1.2% |
-| static IR drop, partition and top | 0.44%, 2.21% | 0.37%, 2.20% | 0.37%, 2.21% |
-| stepping B's disturbed instances | 2.76% | 2.75% | 2.61% |
+| partition setup at SS, hold at FF | +18.0, +9.9 ps | +22.0, +11.4 ps | +22.0, +11.4 ps |
+| stepping A setup, hold | +48.6, +3.5 ps | +67.1, +4.6 ps | +67.1, +4.6 ps |
+| stepping B setup, hold | +25.5, +2.5 ps | +38.8, +4.4 ps | +32.6, +4.3 ps |
+| stepping B1 setup, hold | — | +11.4, +4.4 ps | +13.7, +4.3 ps |
+| flat A setup, hold (own check) | +19.3, +3.5 ps | +32.1, +5.3 ps | +32.1, +5.3 ps |
+| flat B setup, hold (own check) | +10.0, +2.4 ps | +0.6, +5.3 ps | +13.2, +5.3 ps |
+| flat B1 setup, hold (own check) | — | +2.4, +5.3 ps | +4.4, +5.3 ps |
+| clock skew across levels, least margin at FF (own check) | +1.8 ps | +8.0 ps | +8.0 ps (A, B and B1) |
+| SLVT share, partition and whole block (own check) | 3.2%, 3.0% | 1.3%, 1.2% | 1.3%, 1.2% |
+| static IR drop, partition and top | 0.44%, 2.21% | 0.37%, 2.21% | 0.37%, 2.21% |
+| stepping B's disturbed instances | 2.76% | 2.61% | 2.57% |
+| registers that B's ECO resized, moved | not counted, 26 moved | 68 resized, 30 moved | 0, 0 |
 
-Release 1.0's columns are its release run's figures (release-1). The
-earlier records of this release compared stepping A with +49.9 ps setup
-and +4.5 ps hold, the figures of the run before it (top-3); 33dafd3 meets
-those too.
+Release 1.0's column is its release run's figures (release-1), release
+1.1's its release run r-23's (`runs/margin-1.rst`). B's sign-off setup is
+6.2 ps under release 1.1's and 7.1 ps over release 1.0's. Release 1.1's
+flow of 33dafd3 (`MARGIN_FLOW=on`, the default; `runs/margin-1.rst`)
+builds the partition and A: at the partition, its SRAM clock buffers fed
+through buffers of their own, so that the tree holds every port register
+within 12 ps of the mean; a hold ECO after routing, which also trims the
+data inputs' hold chains; SLVT cells taken back to LVT where slack
+allows. At the top, repair aimed 40 ps above zero and a setup ECO after
+routing, each partition's clock delay recentred on the wider windows, and
+tree buffers ahead of `result_ready`'s capture registers only while these
+stay within 30 ps of the port registers' mean. In stepping B's ECO: a
+transition limit at the result outputs and over the design, resized cells
+given back their sizes and places where timing allows, the cells that A's
+flow bars and every register master barred, a setup margin on extracted
+wires, and `result_ready`'s far gates moved to its capture registers.
+`make MARGIN_FLOW=off` builds release 1.1's first flow (27a813c) for the
+partition and A; its B now bars the registers too, so it is not 27a813c's
+B.
 
 ### Spare cells
 
@@ -117,19 +132,20 @@ moved, fill included.
 
 | ECO | Top | Partition |
 |---|---|---|
-| stepping B on A | 575 of 22,067 (2.61%), limit 3%: 112 added, 183 removed, 237 resized, 145 moved | 0 |
+| stepping B on A | 568 of 22,067 (2.57%), limit 3%: 159 added, 175 removed, 192 resized, 142 moved; of the 5,020 cells on clock nets and registers (the tree, its sinks and every register) none added, removed, resized or moved | 0 |
 | stepping B1 on B | 0 cells changed; 54 instances rewired: the 49 spares and 5 other cells | 0 |
 
 ## Targets and results
 
-Figures from release run r-23 at 33dafd3 (sign-off and own checks).
+Figures from release 1.2's release run at 7aae556 (sign-off and own
+checks).
 Timing is sign-off's, with extracted parasitics, at SS for setup and FF
 for hold; "flat" is the own check that times both levels flat.
 
 | Target | Specification | Measured |
 |---|---|---|
-| core clock, setup at SS | 888 ps, slack >= 0 | partition +22.0 ps, A +67.1 ps, B +38.8 ps, B1 +11.4 ps; flat A +32.1 ps, B +0.6 ps, B1 +2.4 ps |
-| hold at FF (and SS) | slack >= 0 | partition +11.4 ps, A +4.6 ps, B +4.4 ps, B1 +4.4 ps; flat A, B and B1 +5.3 ps |
+| core clock, setup at SS | 888 ps, slack >= 0 | partition +22.0 ps, A +67.1 ps, B +32.6 ps, B1 +13.7 ps; flat A +32.1 ps, B +13.2 ps, B1 +4.4 ps |
+| hold at FF (and SS) | slack >= 0 | partition +11.4 ps, A +4.6 ps, B +4.3 ps, B1 +4.3 ps; flat A, B and B1 +5.3 ps |
 | shift mode | 10 ns | setup +567.0 ps at SS at the tops, +2,756.0 ps in the partition; hold as in func |
 | uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes |
 | tap input delay | A 400 ps, B and B1 485 ps | the top's flow builds the tap paths for 485 ps; sign-off slack passes at all three |
@@ -143,7 +159,8 @@ for hold; "flat" is the own check that times both levels flat.
 | outline | partition 16,210 um^2, top 181,500 um^2 at most | 16,204.8 and 181,455.4 um^2 |
 | static IR drop | 3%: 0.6% partition, 2.4% top | partition 0.37%, top 2.21% on VDD at A and B and B1 (2.58% with the partition's own added) |
 | layers | partitions to M6, top to M7, M8 and M9 power | sign-off's routing and grid checks pass |
-| ECO disturbance | at most 3% of a level's instances | B 2.61%, B1 0 cells changed |
+| ECO disturbance | at most 3% of a level's instances | B 2.57%, B1 0 cells changed |
+| B's clock tree | frozen: no clock buffer, gate or sink added, moved or resized | 5,020 cells on clock nets and registers unchanged (ECO count); sign-off's frozen check with no register or tree cell excepted |
 | B1 masks | M1 to M4 and V1 to V4 only | frozen check and layer comparison pass |
 | throughput | 4 symbols per cycle, under 1 in 1,000 dropped | 4.000 symbols per cycle, 8 ppm dropped |
 | cells | 24,000 per instance, 12,000 top (estimates) | 35,154 per instance and 11,716 top at synthesis |
@@ -152,31 +169,25 @@ for hold; "flat" is the own check that times both levels flat.
 Figures rest on the SRAM's typical-only timing view with a 10% derate, so
 they are estimates. `runs/` has the run table, a record of each run that
 decided something, and `runs/signoff.csv`, the recorded sign-off figures
-of this run at all four levels.
+of release 1.2's release run at all four levels.
 
 ## Open items
 
-- Flat setup of the steppings with the moved result bus is thinner than
-  in release 1.0, which the release asked not to give away: the own flat
-  timing check reads stepping B at +0.6 ps at SS, on the output
-  `result_data[17]` (release 1.0: +10.0 ps; release 1.1 at 27a813c:
-  +7.6 ps), and B1 at +2.4 ps into a spare flop of its patch. Sign-off,
-  which times B alone, reads that output at +49.0 ps (B's worst setup,
-  on `result_ready`, +38.8 ps). Read from run r-23's flat report: the
-  launching register is clocked at 625.8 ps at SS, about 59 ps after the
-  mean of the top's registers (566.5 ps), while flat timing counts the
-  output budget from a partition register at 541.2 ps (+16.9 ps of
-  reconvergence pessimism); on the way, an INVx2 of A (`_12498_`) drives
-  28 fF with a 192 ps transition. The result registers' leaf and that
-  driver are B's ECO's to mend. Two knobs of B's ECO, empty by default
-  (`TOP_B_OUTPUT_MARGIN`, `TOP_B_DESIGN_SLEW`), mend it in trial r-25 on
-  r-23's layouts: flat +16.1 ps setup and +5.3 ps hold, sign-off +32.5 ps
-  and +4.1 ps with the clock and electrical checks passing, 2.34%
-  disturbed (`runs/margin-1.rst`; no B1, scan, equivalence, DRC or IR
-  on it). Setting them needs B's digest and except list written again
-  and a full `make signoff` (about 4 hours), which has not been run with
-  them. This item is not closed.
-- B1's flat minimum (+2.4 ps) ends at `spare_08_flop_1`, the spare flop
+- With its registers frozen, B's sign-off setup (+32.6 ps, `result_ready`
+  into `u_result_stream.output_last`) is 6.2 ps under release 1.1's B,
+  whose repair gave result registers stronger drives; it is over release
+  1.0's (+25.5 ps). The 280 ps transition limit of B's repair is set from
+  three pins that the repair's estimates on global routes read under
+  sign-off's 320 ps and sign-off read at 327 to 345 ps (trial f-1); the
+  margin it leaves (worst 259.3 ps) rests on that one trial.
+- In the clone of release 1.2's run, the first `make top-b` after the
+  clone moved forward rebuilt the partition from synthesis, and A after
+  it, although no input of either had changed (the partition's synthesis
+  stamp read a new digest); later moves and the release run rebuilt
+  nothing whose inputs had not changed. The partition and A so rebuilt
+  gave sign-off figures equal to r-23's and pixel-identical pictures. The
+  cause was not found.
+- B1's flat minimum (+4.4 ps) ends at `spare_08_flop_1`, the spare flop
   whose early leaf clock cost B1 17.9 ps in run r-20: the patch's spares
   are chosen by distance alone, not by their clock arrival.
 - Clock skew across the levels passes with +8.0 ps least margin at FF
@@ -186,9 +197,9 @@ of this run at all four levels.
   them measured again.
 - `make signoff` starts B1's top sign-off half an hour after A's and B's
   (`SIGNOFF_STAGGER`): in run r-20, three started together ran this
-  47 GB machine out of memory. In r-23, with two running, the least free
-  memory logged was 14.4 GB, about 30 minutes in, and again when B1's
-  started beside them.
+  47 GB machine out of memory. In release 1.2's run, the least free
+  memory logged was 13.3 GB, when B1's started beside A's and B's
+  (r-23: 14.4 GB).
 - Stepping B's ECO is sensitive to A's layout: of the top layouts built
   while the clock delays were set, one gave a B with 9.0% of its cells
   disturbed and -5.4 ps of setup, another 3.43% (`runs/top-5-skew.rst`);
@@ -276,6 +287,9 @@ a clean clone of 9b663b8 with an empty HOME 22 of 22 in 1,324 s, with no
 other run beside it. At 33dafd3, the release commit, a clean clone with an
 empty HOME passed 22 of 22 in 1,386 s, beside the first 23 minutes of the
 release run's 8-thread build, and at db891be 22 of 22 in 1,328 s.
+Release 1.2's CI has 24 steps, the ECO count's and the except list's bad
+cases added: a clean clone of 68a592e with an empty HOME passed 24 of 24
+in 1,286 s, beside trial runs of stepping B.
 
 `build/` holds every result and is rebuilt from committed files. The hand-off
 notes are in `doc/integration.rst`.
