@@ -38,9 +38,10 @@ writes its database, and closes the moved result outputs with buffers and
 the sizes and places of combinational cells, under a 280 ps transition
 limit for its repair. The ECO count fails on any clock-tree cell or
 register changed, and the except list's generator refuses a list that
-would hold one. The partition and stepping A are release 1.1's, layout for
-layout. Release 1.1's B and B1 are not delivered: they break the frozen
-clock tree. Release 1.1 stays reachable at 33dafd3, release 1.0 at 160ed62.
+would hold one. The partition and stepping A are release 1.1's (same flow
+and inputs, same sign-off figures and pictures). Release 1.1's B and B1
+are not delivered: they break the frozen clock tree. Release 1.1 stays
+reachable at 33dafd3, release 1.0 at 160ed62.
 
 **Release 1.2 is signed off at commit 7aae556.** One `make signoff
 THREADS=8` ran at 7aae556 in a clean clone (no local change) whose
