@@ -290,7 +290,8 @@ empty HOME passed 22 of 22 in 1,386 s, beside the first 23 minutes of the
 release run's 8-thread build, and at db891be 22 of 22 in 1,328 s.
 Release 1.2's CI has 24 steps, the ECO count's and the except list's bad
 cases added: a clean clone of 68a592e with an empty HOME passed 24 of 24
-in 1,286 s, beside trial runs of stepping B.
+in 1,286 s, beside trial runs of stepping B, and one of bd4eda6 24 of 24
+in 1,235 s.
 
 `build/` holds every result and is rebuilt from committed files. The hand-off
 notes are in `doc/integration.rst`.
