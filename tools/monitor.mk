@@ -127,10 +127,8 @@ MONITOR_BACKEND_INPUTS := $(MONITOR_FLOW_INPUTS) flow/opm_monitor/route.mk flow/
 # MARGIN FLOW
 # MARGIN_FLOW=on adds the steps that won back release 1.0's margins in trials (run record
 # margin-1): here, a hold ECO after routing (flow/hold_eco.tcl) and SLVT cells back to LVT
-# (flow/vt_recover.tcl); at the top and in stepping B's ECO, see top.mk and top_b.mk. Off (the
-# default, set in tools.mk, which every other include follows), the flow is release 1.1's as
-# signed off at 27a813c. A release run with it on failed the partition's clock check (run r-1),
-# and stepping B's base digest is release 1.1's, so check-top-b-base fails with it on.
+# (flow/vt_recover.tcl); at the top and in stepping B's ECO, see top.mk and top_b.mk. It is on by
+# default (tools.mk).
 # The hold ECO's layers, the hold slack (ps, at FF) that it aims for, and the inputs whose minimum
 # delay it counts from the reference register's arrival. SLVT cells whose setup slack at SS stays
 # at or above MONITOR_VT_RECOVER_SLACK (ps) go back to LVT.

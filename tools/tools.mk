@@ -4,8 +4,9 @@ EQUIV := eqcheck
 SIM := poppy
 SIGNOFF := signoff
 THREADS := 4
-# The margin flow (see monitor.mk) is on by default; MARGIN_FLOW=off builds release 1.1's flow
-# as signed off at 27a813c (stepping B's digest and except list then come from that commit).
+# The margin flow (see monitor.mk) is on by default, and stepping B's committed base digest and
+# except list are its B's. MARGIN_FLOW=off builds the partition and stepping A of release 1.1's
+# first flow (27a813c); its B's ECO bars the registers, so that B is not 27a813c's either.
 MARGIN_FLOW ?= on
 export MARGIN_FLOW
 

@@ -36,9 +36,10 @@ TOP_B_GATHER_READY := 30
 # On trial only: the margin (ps) by which the ECO tightens the result outputs' budget for its
 # repairs (ECO_OUTPUT_MARGIN). Empty by default, which leaves the ECO's command as signed off.
 TOP_B_OUTPUT_MARGIN ?=
-# The transition limit (ps) over the whole design for the ECO's repair (ECO_DESIGN_SLEW), 40 ps
-# under sign-off's 320: with the registers frozen, three of stepping A's drivers left on long wires
-# to the result outputs' new repeaters read 327 to 345 ps in sign-off's electrical check.
+# With MARGIN_FLOW=on, the transition limit (ps) over the whole design for the ECO's repair
+# (ECO_DESIGN_SLEW), 40 ps under sign-off's 320: with the registers frozen, three of stepping A's
+# drivers left on long wires to the result outputs' new repeaters read 327 to 345 ps in sign-off's
+# electrical check.
 TOP_B_DESIGN_SLEW ?= 280
 
 define TOP_B_ECO
