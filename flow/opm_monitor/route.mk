@@ -9,9 +9,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export PRE_CTS_TCL = $(MONITOR_FLOW)/cts.tcl
 export POST_CTS_TCL = $(MONITOR_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The margin flow is on by default; this line holds only where the stock flow is run on its own.
+export MARGIN_FLOW ?= on
 # With MARGIN_FLOW=on, post_cts.tcl moves input registers that the tree clocks more than this (ps)
 # after the mean onto a nearer tree net.
-export MARGIN_FLOW ?= off
 export PORT_CLOCK_TOLERANCE = 6
 # A net is taken only if the slow corner's estimate keeps the register within this (ps) of that
 # corner's mean; sign-off's port skew limit is 44.4 ps.

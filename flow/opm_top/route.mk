@@ -2,7 +2,8 @@
 # placement, which read config.mk alone, do not run again for them.
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
-export MARGIN_FLOW ?= off
+# The margin flow is on by default; this line holds only where the stock flow is run on its own.
+export MARGIN_FLOW ?= on
 
 # CLOCK TREE
 # One buffer size in LVT keeps the trunk short and even. The partitions' clock pins carry their
