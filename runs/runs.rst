@@ -591,7 +591,18 @@ timing view are estimates.
      - partition +11.4, A +4.6, B +4.3, B1 +4.3 at FF
      - 0 (routed)
      - 0 at every level (sign-off's drc)
-     - SIGNOFF PASS at all four levels (27, 28, 29, 29 checks); B 568 disturbed (2.57%), 0 registers; own checks: all pass, every bad case fails as planted; flat B +13.2 / +5.3, B1 +4.4 / +5.3, clock skew across levels +8.0 at FF
+     - SIGNOFF PASS at all four levels (27, 28, 29, 29 checks), but every stage was found up to date, so no level was built in the run: not the release's sign-off; B 568 disturbed (2.57%), 0 registers; own checks: all pass, every bad case fails as planted; flat B +13.2 / +5.3, B1 +4.4 / +5.3, clock skew across levels +8.0 at FF
+     - top-b-2-frozen.rst
+   * - release-1.2-2
+     - all levels: ``make signoff THREADS=8`` in a fresh clone with an empty build/, every level built in the run
+     - bdf977d
+     - synthesis to GDS at every level, both ECOs, then sign-off, full (B1's top run started half an hour after A's and B's)
+     - partition +22.0, A +67.1, B +32.6 (result_ready), B1 +13.7
+     - 0
+     - partition +11.4, A +4.6, B +4.3, B1 +4.3 at FF
+     - 0 (routed)
+     - 0 at every level (sign-off's drc)
+     - SIGNOFF PASS at all four levels (27, 28, 29, 29 checks); B matched the committed base digest; DEFs byte for byte release-1.2's; own checks: all pass, every bad case fails as planted; a second make of every level afterwards ran no stage
      - top-b-2-frozen.rst
 
 Outlines at RTL freeze

@@ -125,10 +125,29 @@ B1's metal-only ECO on f-2's B took the same 49 spares into use and changed
 84 nets, masks M1 to M4 and V1 to V3; its count found no cell changed and
 the 5,020 clock-tree cells and registers as in B.
 
-Release run
------------
+Release run release-1.2-2
+-------------------------
 
-The clean clone of these trials, with nothing changed in it, was moved
+``make signoff THREADS=8`` ran from 08:46 to 11:41 (2 h 55 min, exit 0) in
+a fresh clone of bdf977d with an empty ``build/``. It built every level:
+the partition and A from synthesis, B by its ECO, whose base layers matched
+the committed digest (``base digest: PASS``) before B1's ECO was built on
+it. A CI run of bdf977d (24 of 24 steps, 1,424 s) ran beside the build.
+Sign-off gave SIGNOFF PASS at the partition (27 checks), A (28), B (29) and
+B1 (29); every own check passed and every bad case failed as planted
+(``runs/own-checks-release.txt``). The sign-off figures in
+``runs/signoff.csv`` are those of the first run below, to the last digit.
+The four final DEFs are byte for byte those of the first run, and the
+four GDS files equal theirs once the date fields of the library and cell
+headers are blanked. Afterwards ``make monitor-final monitor-views
+top-final top-b top-b1 top-b1-synth THREADS=8`` in the same clone ran no
+stage and changed no stamp. The least free memory logged was 14.3 GB.
+
+First release run release-1.2 (built nothing)
+---------------------------------------------
+
+This run is not the release's sign-off, since it built no level. The clean
+clone of these trials, with nothing changed in it, was moved
 forward by fast-forward to 7aae556 (B's digest and except list of f-2),
 and ``make signoff THREADS=8`` ran there from 04:43 to 07:06 (exit 0). Its
 ``build/`` had been empty when the clone was made at 34c86c7; every stage

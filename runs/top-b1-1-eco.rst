@@ -354,7 +354,9 @@ B1.
 Stepping B with its clock tree frozen: release 1.2 at 7aae556
 -------------------------------------------------------------
 
-In release 1.2's release run (run record top-b-2-frozen) B1's ECO ran on
+In release 1.2's release run release-1.2-2 at bdf977d, built from an
+empty ``build/`` (run record top-b-2-frozen), B1's layout came out byte for
+byte that of the first run at 7aae556 described here. In that first run B1's ECO ran on
 the B whose ECO resizes and moves no register, after ``check-top-b-base``
 matched it with the digest committed at 7aae556. It took the same 49
 spares as in r-23 (6 SDFHx1, 6 AOI22x1, 9 NAND2x1, 7 NOR2x1, 7 INVx2,

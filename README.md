@@ -19,8 +19,9 @@ SNR, and `ID` reads 0x4F504D02.
 Stepping A's routed top of releases 1.1 and 1.2 (the partitions are drawn
 as their abstracts). Stepping B's is `doc/images/opm_top_b_routed.png`,
 with the result bus at the west end, and stepping B1's is
-`doc/images/opm_top_b1_routed.png`, both from release 1.2's release run
-at 7aae556; the routed partition's is `doc/images/opm_monitor_routed.png`.
+`doc/images/opm_top_b1_routed.png`, both drawn from release 1.2's layouts
+at 7aae556, which release run release-1.2-2 at bdf977d rebuilt byte for
+byte; the routed partition's is `doc/images/opm_monitor_routed.png`.
 The partition's and A's pictures are from release run r-23 at 33dafd3;
 release 1.2's build drew them again pixel for pixel.
 
@@ -43,18 +44,24 @@ and inputs, same sign-off figures and pictures). Release 1.1's B and B1
 are not delivered: they break the frozen clock tree. Release 1.1 stays
 reachable at 33dafd3, release 1.0 at 160ed62.
 
-**Release 1.2 is signed off at commit 7aae556.** One `make signoff
-THREADS=8` ran at 7aae556 in a clean clone (no local change) whose
-`build/` had been empty when it was cloned at 34c86c7 and whose stages
-had been built there by `make` as the clone moved forward by fast-forward
-(release run release-1.2, 2 h 23 min, exit 0; every build stage was found
-up to date, stepping B matched the committed digest of its base layers).
-It ran the sign-off command on each level, the three tops side by side
-(B1's half an hour after the others), and then the project's own checks.
-Every own check passed on the design, and every bad case failed as
-planted. Commits after 7aae556 change records, documents and a refactor of
-the ECO count whose output on this build and on its bad cases was checked
-to be the same; no stage's input.
+**Release 1.2 is signed off at commit bdf977d.** One `make signoff
+THREADS=8` ran in a fresh clone of bdf977d with an empty `build/` (release
+run release-1.2-2, 08:46 to 11:41, 2 h 55 min, exit 0): it built every
+level in the run, the partition and A from synthesis, both ECOs included,
+and stepping B matched the committed digest of its base layers before B1
+was built on it. It ran the sign-off command on each level, the three tops
+side by side (B1's half an hour after the others), and then the project's
+own checks. Every own check passed on the design, and every bad case failed
+as planted. The four final DEFs are byte for byte those of the first run
+of release 1.2 at 7aae556, and the GDS files equal theirs once the date
+fields of the library and cell headers are blanked; the sign-off figures
+are the same. That first run (release-1.2) is not the release's sign-off:
+it ran in a clone moved forward from 34c86c7 and found every stage up to
+date, so it built nothing. Commits after 7aae556 change comments (the
+margin flow's default), the stock flow's own `MARGIN_FLOW` fallback, which
+make's exported value overrides in every build, and the stamps, which now
+keep the inputs and command of their last change; commits after bdf977d
+change records only.
 
 | Level | Verdict of `signoff run` | Report excerpt |
 |---|---|---|
@@ -75,7 +82,7 @@ placement item (the 175 that the ECO removed and the 142 that it moved),
 none of them a register or a cell of the clock tree. The own checks'
 summary lines are in `runs/own-checks-release.txt`.
 
-| Figure (sign-off unless named) | Release 1.0 (160ed62) | Release 1.1 (33dafd3) | Release 1.2 (7aae556) |
+| Figure (sign-off unless named) | Release 1.0 (160ed62) | Release 1.1 (33dafd3) | Release 1.2 (bdf977d) |
 |---|---|---|---|
 | partition setup at SS, hold at FF | +18.0, +9.9 ps | +22.0, +11.4 ps | +22.0, +11.4 ps |
 | stepping A setup, hold | +48.6, +3.5 ps | +67.1, +4.6 ps | +67.1, +4.6 ps |
@@ -138,8 +145,8 @@ moved, fill included.
 
 ## Targets and results
 
-Figures from release 1.2's release run at 7aae556 (sign-off and own
-checks).
+Figures from release 1.2's release run release-1.2-2 at bdf977d (sign-off
+and own checks).
 Timing is sign-off's, with extracted parasitics, at SS for setup and FF
 for hold; "flat" is the own check that times both levels flat.
 
@@ -170,7 +177,7 @@ for hold; "flat" is the own check that times both levels flat.
 Figures rest on the SRAM's typical-only timing view with a 10% derate, so
 they are estimates. `runs/` has the run table, a record of each run that
 decided something, and `runs/signoff.csv`, the recorded sign-off figures
-of release 1.2's release run at all four levels.
+of release 1.2's release run release-1.2-2 at all four levels.
 
 ## Open items
 
@@ -181,13 +188,18 @@ of release 1.2's release run at all four levels.
   three pins that the repair's estimates on global routes read under
   sign-off's 320 ps and sign-off read at 327 to 345 ps (trial f-1); the
   margin it leaves (worst 259.3 ps) rests on that one trial.
-- In the clone of release 1.2's run, the first `make top-b` after the
-  clone moved forward rebuilt the partition from synthesis, and A after
-  it, although no input of either had changed (the partition's synthesis
-  stamp read a new digest); later moves and the release run rebuilt
-  nothing whose inputs had not changed. The partition and A so rebuilt
-  gave sign-off figures equal to r-23's and pixel-identical pictures. The
-  cause was not found.
+- In the clone of release 1.2's first run, the first `make top-b` after
+  the clone moved forward rebuilt the partition from synthesis, and A
+  after it, although no input of either had changed. The stages that ran
+  again were exactly those whose commands carry the thread count; the
+  partition's views, whose command does not, kept their stamp, which
+  points to a make at another thread count in that clone, but no log of
+  one is left. The same sequence in a scratch clone (build at 34c86c7,
+  B, fast-forward to 961ace6, `make top-b`) ran B alone again. Stamps now
+  keep the inputs and command of their last change beside them, so that a
+  diff names the cause of a rerun; the release run release-1.2-2 built
+  from an empty `build/`, and a second make of every level in its clone
+  afterwards ran no stage.
 - B1's flat minimum (+4.4 ps) ends at `spare_08_flop_1`, the spare flop
   whose early leaf clock cost B1 17.9 ps in run r-20: the patch's spares
   are chosen by distance alone, not by their clock arrival.
@@ -290,8 +302,9 @@ empty HOME passed 22 of 22 in 1,386 s, beside the first 23 minutes of the
 release run's 8-thread build, and at db891be 22 of 22 in 1,328 s.
 Release 1.2's CI has 24 steps, the ECO count's and the except list's bad
 cases added: a clean clone of 68a592e with an empty HOME passed 24 of 24
-in 1,286 s, beside trial runs of stepping B, and one of bd4eda6 24 of 24
-in 1,235 s.
+in 1,286 s, beside trial runs of stepping B, one of bd4eda6 24 of 24
+in 1,235 s, and one of bdf977d, the release commit, 24 of 24 in 1,424 s,
+beside the release run's build.
 
 `build/` holds every result and is rebuilt from committed files. The hand-off
 notes are in `doc/integration.rst`.
